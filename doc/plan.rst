@@ -1,0 +1,1021 @@
+===========================
+Sabalpalm-STB Specification
+===========================
+
+Sabalpalm-STB is the coalescing write-combining store buffer that sits
+between the store queue and the L1 data cache of one core of a 96-core server
+processor. Retired stores merge into 64-byte line entries, closed lines drain
+to the eight L1 banks, and store fences order the drain by epoch. The block
+is built in ASAP7 at 1.2 GHz as two levels, the top ``stb_top`` and one
+hardened slice ``stb_slice`` placed four times as ``u_slice0`` to
+``u_slice3``. Slice s holds the lines with ``addr[7:6]`` equal to s, and a
+line goes to L1 bank ``addr[2:0]``, so every slice drains to every bank
+through a 4x8 crossbar. The ports, registers and every outcome that you can
+see from outside are given in *Sabalpalm-STB Interface*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 16 14
+
+   * - Level
+     - Contains
+     - Placed cells (plan)
+     - Copies
+   * - ``stb_slice``
+     - Lookup, entry state, mask register file, age matrix, thirteen data
+       macros, drain datapath
+     - 52,500
+     - 4
+   * - ``stb_top``
+     - Retire steering, epoch tracker, bank arbiter, drain crossbar, L1
+       output stage, register block and bridge, clock and reset roots
+     - 45,000
+     - 1
+
+The planned total is 255,000 placed cells and 52 macros of type
+``fakeregfile_32x46``. The cell counts are placed counts, because placement
+adds port buffers, repeaters on the lane and drain buses and hold buffers on
+the macro inputs to what synthesis gives.
+
+Parameters come from ``stb_pkg``. The slice is a hardened block and is
+instantiated without parameter overrides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``ENTRIES``
+     - 32
+     - Line entries per slice, set as given in `Sizing`_.
+   * - ``CREDIT_RESERVE``
+     - 4
+     - Credit reserve R of `Credits`_.
+   * - ``EPOCHS``
+     - 4
+     - Epochs in flight, with a 2-bit epoch number.
+   * - ``SLICE_CHAINS``
+     - 16
+     - Scan chains per slice (S).
+   * - ``TOP_CHAINS``
+     - 24
+     - Scan chains of the top (T).
+
+Function
+========
+
+Each slice holds ``ENTRIES`` entries. An entry has a valid bit, an open bit,
+a 2-bit epoch, a 40-bit line address in the CAM, a 64-bit byte mask in the
+mask register file, a row of the age matrix, a write-pending bit, a granted
+bit and an idle tick counter. Line data and byte parity sit in the thirteen
+macros at the word whose address is the entry index.
+
+The top sorts the stores of both retire ports to their slices and issues at
+most one line per slice per cycle. A slice looks up both lanes against every
+entry in one cycle. A store merges into the open entry of its line, or
+allocates a free entry, which was chosen one cycle ahead. When both lanes
+carry one line, lane 1 is the younger store and its bytes win where the masks
+overlap. The new mask is the old mask or-ed with both lane masks. The CAM,
+the masks and the matrix are flops written at the end of the lookup, so the
+lookup sees the entry allocated in the cycle before.
+
+The age matrix holds, for each entry e, a bit for every entry j that is older
+than e. On allocation the row of the new entry is set to every valid entry.
+A store to a line whose entry is closed therefore allocates an entry that is
+ordered behind the old one. An entry is ready to drain when it is valid,
+closed, of the draining epoch, has no array write pending and has not been
+granted. The oldest ready line is the ready entry with no older ready entry.
+
+Retire pipeline
+---------------
+
+Cycle 0 is the cycle in which the store transfers at the retire port, and
+each step below ends at the clock edge that closes its cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 68
+
+   * - Cycle
+     - Place
+     - Work
+   * - 0
+     - Top, south end of the spine
+     - Retire and fence input registers take the transfer.
+   * - 1
+     - Top, lower spine
+     - Steering finds the slice of each store and compares the two lines.
+       Credits are checked and spent. The issue register takes both lanes,
+       which go to every slice, a valid per lane and slice, and the fence
+       token.
+   * - 2
+     - Slice
+     - Lookup input register.
+   * - 3
+     - Slice
+     - Both lanes are looked up against every entry. The slice merges or
+       allocates, updates masks, matrix and close state, and loads the write
+       register.
+   * - 4
+     - Slice
+     - The thirteen macros are written, masked by byte, with byte parity.
+
+Stores issue in order, at most two per cycle, and a younger store never
+issues before an older one that still waits. Two stores to different lines of
+one slice take two cycles. The ready is a register, so it can only fall one
+cycle after such a conflict, and two pairs can be accepted before it falls.
+The worst case is two pairs in successive cycles with four different lines of
+one slice:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 18 18
+
+   * - Store
+     - Transfer
+     - Issue
+     - Lookup
+     - Array write
+     - Latency
+   * - A0
+     - 0
+     - 1
+     - 3
+     - 4
+     - 4
+   * - A1
+     - 0
+     - 2
+     - 4
+     - 5
+     - 5
+   * - B0
+     - 1
+     - 3
+     - 5
+     - 6
+     - 5
+   * - B1
+     - 1
+     - 4
+     - 6
+     - 7
+     - 6
+
+The ready is high in cycles 0 and 1, low in cycles 2 to 4 while stores are
+left over, and high again in cycle 5. The issue stage therefore holds up to
+three stores beyond those issued in a cycle. The ready for cycle t + 1 is
+high only if nothing is left over after the issue of cycle t, every slice
+holds at least R credits after the spend of cycle t, and every slice is out
+of reset.
+
+The retire latency is counted in ``clk`` edges from the edge at which the
+store transfers to the edge at which the macro takes the write. It is 4
+nominal and at most 6, which is the bound, so the worst conflict uses the
+whole of it.
+
+Drain pipeline
+--------------
+
+Cycle 0 is the cycle in which the arbiter grants the line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 68
+
+   * - Cycle
+     - Place
+     - Work
+   * - 0
+     - Top, north end of the spine
+     - The arbiter matches each slice's offered line to its bank, gated by
+       bank ready, and loads the grant register.
+   * - 1
+     - Slice
+     - The slice sees ``drain_grant``, picks the entry from its copy of the
+       request it presented in cycle 0, and drives read address and enable
+       to the thirteen macros. Address and mask of the entry enter the drain
+       pipeline, and the entry is freed.
+   * - 2
+     - Slice
+     - Read data register on the spine side.
+   * - 3
+     - Slice
+     - Parity check, zeroing of invalid bytes, SEC-DED generation and
+       poisoning. Slice output register.
+   * - 4
+     - Top, north band
+     - Spine and crossbar. The crossbar takes, for each bank, the slice
+       granted four cycles before. L1 output register under the bank's pins.
+   * - 5
+     - Port
+     - ``l1_bank{b}_valid`` is high with the line.
+
+The drain latency is counted from the edge that loads the grant register to
+the edge at which the L1 takes the write. It is 5, against a bound of 6. The
+spare cycle is kept for a register in the spine in case the placed design
+needs one. If it is added, it is added for all four slices, so that every
+slice has the same latency and each bank sees its lines in grant order.
+
+Request and grant form a two-cycle loop. A slice builds its request in one
+cycle, and the arbiter sees it registered in the next. Each request carries
+two candidates with their entry indices: the oldest ready line and the next
+oldest. A request built in cycle t leaves out every entry named by a grant
+that the slice has seen up to cycle t, so it can still name the line granted
+in the arbiter's previous cycle, and only that one. The arbiter takes
+candidate 0 unless its index equals the entry it granted that slice in the
+previous cycle, and then takes candidate 1. ``drain_grant`` tells the slice
+which one was taken. A line that becomes ready while older than both
+candidates is offered first in the next request. No line is granted twice,
+and a slice can drain one line in every cycle.
+
+Each bank with its ready high takes at most one offered line per cycle, by a
+rotating priority in which the slice last granted that bank drops to the
+lowest place. Bank ready gates the grant at the last gate level, because it
+arrives 415 ps into the cycle.
+
+Close policy
+------------
+
+An open entry closes on the first of these conditions, which are evaluated in
+every cycle:
+
+1. Its mask is full after the update of this cycle.
+2. A fence token arrives. Every open entry closes, including one allocated or
+   merged in the same lookup, and the slice epoch advances by one after that
+   lookup.
+3. The free entries are at most the larger of ``cfg_close_threshold`` and
+   R. The oldest open entry then closes, one per cycle.
+4. Idle close is enabled and the entry has taken no store for
+   ``cfg_idle_timeout`` ticks. A tick comes every 16 cycles from one counter
+   for the slice. The entry counts ticks from its allocation and clears the
+   count on every merge, so it closes between 16(T - 1) and 16T cycles after
+   its last store for a timeout of T. A timeout of 0 never closes.
+
+The threshold has a hardware floor equal to R. Without it, a slice could fill
+with open entries and hold fewer than R credits, and the retire ready would
+stay low with nothing left to close.
+
+Epochs
+------
+
+The top keeps the retire epoch, which new stores take and which advances when
+a fence is accepted, and the draining epoch ``drain_epoch``. A fence token
+goes to all four slices in the issue cycle of the youngest store older than
+the fence, or alone when the fence came without stores. The lanes of that
+cycle are older than the token.
+
+Each slice reports ``slice_epoch`` (the epoch it gives to new entries) and
+``epoch_pending``, in which bit e is set while a valid entry has epoch e. Both
+outputs are registered from the same entry state, so the tracker never sees a
+slice past epoch e before it sees every entry of e that the slice holds. The
+tracker moves ``drain_epoch`` from e to e + 1 when every slice reports a
+``slice_epoch`` other than e and none reports ``epoch_pending[e]``. Only
+lines of ``drain_epoch`` are ready, which holds every younger epoch back
+until the older one has drained from every slice. Because the drain latency
+is the same for every slice, each line of epoch e reaches its port before
+any line of e + 1.
+
+An epoch is in use from ``drain_epoch`` up to the retire epoch, both
+included, and a fence needs a free epoch, so at most four are in use.
+``fence_ready`` for cycle t + 1 is the retire ready and-ed with a free epoch,
+computed from the epoch state after any fence accepted at the end of cycle
+t. It is therefore low in the cycle after a fence that took the last free
+epoch.
+
+Credits
+-------
+
+The top issues a line to a slice only against an entry credit. It keeps a
+counter for each slice, reset to ``ENTRIES``, and spends one credit for each
+line it issues to that slice. ``credit_return`` gives credits back, one for
+each bit set:
+
+* bit 0: the line looked up in the previous cycle merged into an existing
+  entry and took none,
+* bit 1: an entry was freed in the previous cycle, when its drain read was
+  issued.
+
+A line issued with a credit always finds a free entry or an open entry of its
+line, so no accepted store ever waits for an entry.
+
+The credit reserve R is the number of lines that can be accepted after the
+ready decision and before the ready can fall. The ready for cycle t + 1 is
+decided at the end of cycle t, when the pair taken at that edge has not yet
+issued, and a second pair can transfer at the end of cycle t + 1. All four
+stores can be different lines of one slice, so R = 4.
+
+The credit loop L runs from the spend of a credit to its return to the
+counter, for a line that fills at once and drains without waiting. Cycles
+count from the issue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Cycle
+     - Place
+     - Step
+   * - 0
+     - Top
+     - The line issues and the credit is spent.
+   * - 1
+     - Slice
+     - Lookup input register.
+   * - 2
+     - Slice
+     - The lookup allocates, and the full mask closes the entry.
+   * - 3
+     - Slice
+     - The array write is done and write pending clears.
+   * - 4
+     - Slice
+     - The entry is ready and enters the request register.
+   * - 5
+     - Top
+     - The arbiter grants the line.
+   * - 6
+     - Slice
+     - The read issues and the entry is freed.
+   * - 7
+     - Top
+     - ``credit_return[1]`` is seen, and the counter holds the credit again
+       at the end of the cycle.
+
+So L = 7 cycles, and more when the line waits for its bank. A merge returns
+its credit 3 cycles after the spend.
+
+Throughput floor
+----------------
+
+At two stores per cycle spread over four slices, each slice spends one credit
+every second cycle on average. With a loop of L cycles it then has L / 2
+credits away and must still hold R at every ready decision, so an even spread
+needs R + L / 2 = 7.5 entries, which rounds to 8 and leaves no room. A
+stream that is spread over the slices is not even over a few cycles. A slice
+can receive a line in every cycle of one loop, which keeps L credits away
+instead of L / 2 and needs R + L = 11 entries. A bank conflict at that moment
+holds the oldest line of the slice for at least one more cycle, and the
+rotating priority bounds the wait to three cycles at a bank that four slices
+want. One more entry covers a single conflict in that burst. The floor on
+``ENTRIES`` is therefore 12 entries per slice. ``ENTRIES`` is never set below
+it, and the sustained workload of the testbench shows the figure at the size
+chosen.
+
+Slice ports
+===========
+
+Every slice output leaves a register and every slice input comes from a top
+register, so each crossing of the boundary is a plain register-to-register
+path split by the budgets of `Port budgets`_. Cycle numbers in the table
+refer to the pipelines above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 7 63
+
+   * - Ports
+     - Dir
+     - Protocol and timing
+   * - ``clk``
+     - in
+     - Trunk tap at the middle of the spine-side edge.
+   * - ``rst_n``
+     - in
+     - Last register of the top's reset pipeline. Every slice flop resets
+       synchronously while it is low.
+   * - ``lookup{p}_valid``, ``lookup{p}_addr[39:0]``, ``lookup{p}_data[511:0]``,
+       ``lookup{p}_mask[63:0]``
+     - in
+     - Issue register, retire cycle 1. The valid is for this slice alone,
+       while address, data and mask go to all slices. With both valids high
+       both lanes carry one line and lane 1 is younger. A lone store can come
+       on either lane.
+   * - ``lookup_fence``
+     - in
+     - Fence token with the same timing, younger than the lanes of its
+       cycle.
+   * - ``credit_return[1:0]``
+     - out
+     - High for one cycle after the merge (bit 0) or the free (bit 1). The
+       top adds the bits set in the cycle it sees them.
+   * - ``slice_epoch[1:0]``, ``epoch_pending[3:0]``
+     - out
+     - Registered from one entry state, as given in `Epochs`_.
+   * - ``drain_epoch[1:0]``
+     - in
+     - Tracker register.
+   * - ``drain_req_valid[1:0]``, ``drain_req_entry0``, ``drain_req_entry1``,
+       ``drain_req_bank0[2:0]``, ``drain_req_bank1[2:0]``
+     - out
+     - Request register, built one cycle before the arbiter uses it.
+       Candidate 0 is the oldest ready line and candidate 1 the next, each
+       with its entry index and bank.
+   * - ``drain_grant[1:0]``
+     - in
+     - Grant register, high in drain cycle 1. One-hot for the candidate
+       taken from the request that the arbiter saw in cycle 0, 00 for none.
+   * - ``drain_valid``, ``drain_addr[39:0]``, ``drain_data[511:0]``,
+       ``drain_mask[63:0]``, ``drain_check[63:0]``
+     - out
+     - Slice output register, loaded in drain cycle 3. The valid is high for
+       one cycle per line.
+   * - ``cfg_close_threshold[5:0]``, ``cfg_idle_timeout[7:0]``,
+       ``cfg_idle_enable``
+     - in
+     - Register block. They change only after a register write.
+   * - ``event_merge[1:0]``, ``event_drain``, ``event_parity_error``,
+       ``event_error_addr[39:0]``
+     - out
+     - One-cycle events. ``event_merge`` has a bit per lane for a store that
+       merged without allocating. ``event_drain`` and the parity error come
+       with ``drain_valid``, the error with the line address.
+   * - ``event_valid_count``, ``event_open_count``
+     - out
+     - Valid and open entries, for SLICE_STATUS.
+   * - ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - Scan, as given in `Scan`_.
+
+Data layout
+===========
+
+Line data and byte parity take 576 bits, held in the thirteen 46-bit macros
+at one word per entry. Byte k lies in macro k / 5 (integer division) with
+j = k mod 5, its data at bits [9j+7:9j] and its parity at bit 9j+8. Writes
+are masked per byte, with all nine bits of a byte enabled by its mask bit, so
+a merge needs no read. Read and write addresses are the entry index.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Macro
+     - Bytes
+     - Bits written
+     - Never written
+   * - 0 to 11
+     - 5m to 5m + 4
+     - [44:0]
+     - [45]
+   * - 12
+     - 60 to 63
+     - [35:0]
+     - [45:36]
+
+The 22 bits that are never written have a write mask of 0.
+
+Error codes
+===========
+
+The parity bit of a byte is the exclusive or of its eight data bits, so the
+nine stored bits have even parity. On drain the slice checks every byte whose
+mask bit is set. A byte with odd parity is a parity error. Bytes whose mask
+bit is clear are driven as zero and not checked, and the mask leaves as
+stored.
+
+Each 64-bit word w (data bits [64w+63:64w]) gets a (72,64) Hsiao SEC-DED
+code in check byte w, computed over the data as driven, zeroed bytes
+included. Check bit j is the exclusive or of the data bits i whose column
+has bit j set. The columns follow one rule:
+
+* Data bits 0 to 55 take the 56 three-bit subsets of {0, ..., 7} in
+  lexicographic order, from {0, 1, 2}, {0, 1, 3} up to {5, 6, 7}.
+* Data bit 56 + k, for k = 0 to 7, takes the five-bit subset that leaves out
+  k, k + 1 and k + 2 (modulo 8).
+
+Every column is distinct and of odd weight, and every check bit covers 26
+data bits. The table gives each column as a hexadecimal byte, bit j for check
+bit j.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Data bits
+     - Columns, lowest data bit first
+   * - 0 to 7
+     - 07 0b 13 23 43 83 0d 15
+   * - 8 to 15
+     - 25 45 85 19 29 49 89 31
+   * - 16 to 23
+     - 51 91 61 a1 c1 0e 16 26
+   * - 24 to 31
+     - 46 86 1a 2a 4a 8a 32 52
+   * - 32 to 39
+     - 92 62 a2 c2 1c 2c 4c 8c
+   * - 40 to 47
+     - 34 54 94 64 a4 c4 38 58
+   * - 48 to 55
+     - 98 68 a8 c8 70 b0 d0 e0
+   * - 56 to 63
+     - f8 f1 e3 c7 8f 1f 3e 7c
+
+A word with at least one parity error leaves with check bits 0 and 1 of its
+check byte inverted. The syndrome at the L1 is then of weight 2, which the
+code reports as uncorrectable. The slice raises ``event_parity_error`` with
+the line address when the line leaves its output register, and the top
+counts it and records the first one.
+
+Register bridge and resets
+==========================
+
+``reg_clk`` clocks only the port side of the register bridge, and the
+registers themselves are in the ``clk`` domain. The port side takes address,
+write flag and write data into hold registers while the bridge is idle and
+raises a request flag. The flag crosses to ``clk`` through a two-flop
+synchronizer. The ``clk`` side performs the access once for each rising
+request, takes read data into a hold register and raises an acknowledge flag,
+which crosses back the same way. The hold registers have no reset and load
+only while the handshake is idle, so a reset never changes a value that the
+other domain samples.
+
+Each domain has its own reset synchronizer, which asserts at once and
+releases on the second edge. The core reset reaches the slices through a
+short registered pipeline. Each domain sees the other's reset only through
+a two-flop synchronizer on its own clock, which asserts and releases on that
+clock. The reset of one domain therefore changes logic of the other only at
+the other's own clock edges. While a domain sees either reset, it holds its
+half of the bridge idle, and ``reg_ack`` stays low.
+
+Minimum reset lengths
+---------------------
+
+A reset must last until it has reached every flop of its domain and the
+other domain has seen it and cleared its half of the bridge. Only then does
+the first view of the bridge after the reset find both halves idle, so that
+no acknowledge of an old request meets a new one. A level that is sampled by
+a synchronizer can wait up to one period for an edge that takes it cleanly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Step after ``rst_n`` falls
+     - ``clk`` cycles
+     - ``reg_clk`` cycles
+   * - Core synchronizer output falls, top flops reset by the second edge
+     - 2
+     -
+   * - Reset pipeline of up to 8 registers, then the slice flops
+     - 9
+     -
+   * - Port side samples the level, two synchronizer stages, clears its half
+     -
+     - 4 (16 ns)
+   * - Round trip, set by the port side
+     -
+     - 4 (16 ns)
+   * - Minimum, twice the round trip
+     - 40 (33.3 ns)
+     - 8 (32 ns)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Step after ``reg_rst_n`` falls
+     - ``clk`` cycles
+     - ``reg_clk`` cycles
+   * - Port-side synchronizer output falls, port flops reset by the second
+       edge
+     -
+     - 2 (8 ns)
+   * - ``clk`` side samples the level or the falling request flag, two
+       stages, clears its half
+     - 4 (3.3 ns)
+     -
+   * - Round trip
+     -
+     - about 3 (11.3 ns)
+   * - Minimum
+     -
+     - 8 (32 ns)
+
+The core side needs at most 11 ``clk`` cycles (9.2 ns) for its own flops,
+well inside the 16 ns that the port side needs. Both minima come to about
+32 ns, so one length of 33.3 ns meets both. After ``rst_n``
+rises, the release takes 2 edges in the synchronizer, the pipeline and about
+two more for the top's view of the slices and its ready register, so the
+ready rises within 16 ``clk`` cycles. The clearing of the bridge by either
+reset is the fix recorded in *Sabalpalm-STB Design Review*.
+
+Every flop resets synchronously with an active-low reset, because the ASAP7
+scan flops have no asynchronous reset. The two reset synchronizers are the
+only exception. Wide datapath registers (data, mask, address) have no reset
+and load only with a valid. The synchronizer output falls asynchronously, so
+at the first edge after a reset starts a flop of that domain can take either
+value. *Sabalpalm-STB Interface*, section "Resets", gives what this means at
+the ports.
+
+Scan
+====
+
+Every flop is on a scan chain, and clock gates are ICG cells whose test
+enable is ``scan_en``. A chain holds at most 600 flops and stays within one
+slice or the top. S and T are fixed at the first synthesis with 10% margin,
+which is at most 540 flops per chain then. The top chains include the 2,724
+flops of the spare drain stage (four slice buses of 681 bits), so that the
+scan ports stay the same if that stage is added. One top chain holds the
+``reg_clk`` flops. Scan flops are swapped in after the floorplan and
+stitched by location after the first global placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Flops, estimate at ``ENTRIES`` = 32
+     - Slice
+     - Top, ``clk``
+     - Top, ``reg_clk``
+   * - Entry CAM, masks, age matrix and state
+     - 4,770
+     -
+     -
+   * - Lookup input and write registers
+     - 1,880
+     -
+     -
+   * - Drain pipeline, read data and output registers
+     - 1,470
+     -
+     -
+   * - Requests, credits, events and status
+     - 110
+     -
+     -
+   * - Retire input, left-over slot and issue registers
+     -
+     - 3,090
+     -
+   * - L1 output registers
+     -
+     - 5,450
+     -
+   * - Arbiter, tracker, credits, register block and slice events
+     -
+     - 750
+     -
+   * - Spare drain stage
+     -
+     - 2,720
+     -
+   * - Register bridge, port side
+     -
+     -
+     - 60
+   * - Total
+     - 8,230
+     - 12,010
+     - 60
+   * - Chains and flops per chain
+     - 16 of 515
+     - 23 of 522
+     - 1 of 60
+
+S = 16 chains per slice and T = 24 at the top, 23 on ``clk`` and one on
+``reg_clk``, give 88 scan ports. The top estimate assumes that the left-over
+stores of the issue stage stay in the input register plus one slot. With a
+register of its own for each of the three, the top would need 25 chains, so
+the first synthesis confirms T before the ports are frozen.
+
+In scan shift, ``clk`` and ``reg_clk`` are both driven at 200 MHz, every
+flop shifts on its own domain's clock, ``scan_mode`` bypasses the reset
+synchronizers and ``scan_en`` enables every clock gate. In functional mode
+both are held at 0.
+
+Floorplan
+=========
+
+The block is a rectangle 1.3 times wider than tall with a vertical spine down
+its center. The slices sit as two mirrored pairs, one on each side of the
+spine, with every slice pin on the edge that faces the spine. The top cannot
+route east to west over a slice, because its only signal layer above the
+slice's M6 is M7, which is vertical. East-west traffic of the top therefore
+uses a band along the north edge and the channels between slices.
+
+Slice outline
+-------------
+
+A slice holds about 8,230 scan flops at 0.36 um2, about 44,300 other cells
+at about 0.13 um2 and thirteen macros of 6.08 x 16.8 um (1,330 um2), about
+10,000 um2 in all. At 62% utilization that needs 16,130 um2, taken as 148 x
+110 um (16,280 um2, 61.4%). The 110 um edge faces the spine. It carries
+2,053 pins, and M4 and M6 give 2,292 and 1,719 tracks along it, so the pins
+take 51% of all tracks there, more than every second track. A taller slice
+would ease the pins but widen the spine beyond what it needs, so 110 um is
+kept.
+
+Die regions
+-----------
+
+Coordinates are in um from the south-west corner of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Region
+     - Extent
+     - Set by
+   * - West slices
+     - x 0 to 148
+     - Slice outline
+   * - Spine
+     - x 148 to 285 (137 wide)
+     - Aspect 1.3 once the slices and band are fixed. It needs at least
+       95 um, see below.
+   * - East slices
+     - x 285 to 433
+     - Slice outline
+   * - South margin
+     - y 0 to 5
+     - Edge clearance, because the retire pins lie within the spine
+   * - South slices
+     - y 5 to 115
+     - Slice outline
+   * - Channel
+     - y 115 to 123 (8 high)
+     - Plain, at most 10 um
+   * - North slices
+     - y 123 to 233
+     - Slice outline
+   * - North band
+     - y 233 to 333 (100 high)
+     - East-west wires, see below
+   * - Die
+     - 433 x 333
+     - Aspect 1.300
+
+``u_slice0`` is south-west, ``u_slice1`` south-east, ``u_slice2`` north-west
+and ``u_slice3`` north-east. The east slices are placed R0 and the west
+slices MY, so one abstract serves all four with its pins on the spine side.
+MY keeps the height of every pin, so the slice origins need only lie on the
+0.192 um grid that the top's M4 and M6 tracks share, and the outline corners
+on the placement sites (0.054 x 0.270 um).
+
+Routing capacity
+----------------
+
+Track counts use the ASAP7 pitches (M2 seven tracks per 0.27 um row, M3
+0.036, M4 and M5 0.048, M6 and M7 0.064 um), the flow's 25% layer adjustment,
+half of M2 and M3 where the region also holds cells, and two thirds of M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 18 18
+
+   * - Crossing
+     - Wires
+     - Usable tracks
+     - Used
+   * - North band, west spine boundary (M2, M4, M6, 100 um)
+     - 3,170: four slice drain buses of 681, configuration and status 250,
+       scan 180, bank ready and crossbar selects 16
+     - 3,707
+     - 86%
+   * - Same at 80 um
+     - 3,170
+     - 2,966
+     - 107%
+   * - Spine at mid-height (M3, M5, M7, 137 um)
+     - 2,850: lanes to the north slices 1,237, drains of the south slices
+       1,362, their requests, grants, epochs, configuration, events and scan
+       250
+     - 4,638
+     - 62%
+
+The band is 100 um because 80 um would not hold the wires once the band's
+own cells take M2. At 90% use the spine needs 95 um, and the aspect gives it
+137 um, which leaves room for the steering and issue logic in its lower
+part.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 14 20 16
+
+   * - Edge
+     - Pins
+     - Count
+     - Places
+     - Used
+   * - North
+     - L1 banks 0 to 7, west to east, 682 each, ready at the end nearest the
+       spine
+     - 5,456
+     - 6,766 on M5, M7
+     - 81%
+   * - South
+     - Retire 0, fence, ``clk`` and ``rst_n`` at the center, retire 1, all
+       within the spine
+     - 1,240
+     - 2,140 on M5, M7
+     - 58%
+   * - West
+     - Register port, ``reg_clk``, ``reg_rst_n`` and scan, within the band
+     - 263
+     - 1,823 on M4, M6
+     - 14%
+   * - East
+     - None
+     - 0
+     -
+     -
+
+Places are every second track of the free tracks along the edge or the
+stated part of it. Pins on M7 keep off the reserved tracks.
+
+Layers
+------
+
+The slices route signals and supplies on M1 to M6 and have their supply pins
+on M6 straps. The top routes signals on M1 to M7, with every third M7 track
+blocked over the whole die for core buses that cross the block. Of the 6,766
+M7 tracks across the die, 2,255 are reserved. M8 and M9 carry power only.
+
+Placement of the logic
+----------------------
+
+The retire input registers sit at the south end of the spine by their pins,
+and the steering and issue logic in the lower spine. The arbiter and the
+epoch tracker sit at the north end of the spine, near the bank-ready pins.
+The crossbar and the output register of each bank lie in the band under that
+bank's pins. The register bridge and register block sit at the west end of
+the band. The top's crossbar and arbiter cells may be grouped per bank by a
+hypergraph cut.
+
+In the slice, the lookup inputs sit on the lower half of the spine-side edge,
+the drain request, grant and data and the configuration, event and scan pins
+on the upper half, and the clock at the middle. A register strip 12 um deep
+lies along the pin edge. The macros stand behind it in three columns parallel
+to that edge, R0 in the slice, so that their M4 pins face the spine side. The
+CAM, mask file and matrix lie beyond the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 34 36
+
+   * - Column
+     - Macros
+     - x from the spine-side edge (um)
+     - y (um)
+   * - 1
+     - 5
+     - 12.0 to 18.1
+     - 9.0 to 101.0
+   * - 2
+     - 4
+     - 34.1 to 40.2
+     - 18.4 to 91.6
+   * - 3
+     - 4
+     - 56.2 to 62.2
+     - 18.4 to 91.6
+
+Macros in a column are 2 um apart, and each has a 1 um keep-out. The 16 um
+channels between columns leave rows of 14 um, the narrowest that still get
+tap cells, for the buffers and mask fan-out of the column behind. The space
+between macros of a column is blocked for cells. Columns 2 and 3 cross the
+columns in front of them on M6, about 800 wires over 73 um, or 1,150 tracks.
+These positions are the first layout, which the first placement and its
+congestion map confirm.
+
+Clocking
+========
+
+``clk`` enters at the south center and runs up a trunk in the middle of the
+spine. Taps at y = 60 and y = 178 feed the clock pins of the south and north
+slices through branches of 68.5 um to each side, so the east and west slice
+of a pair see the same wire. The top's own tree is balanced to the slices'
+insertion delay taken from the slice abstract, so the difference between
+the two taps is absorbed by the tree. Inside the slice the macro clock pins
+hang on the register tree, next to the registers that drive and capture
+them. Clock gating uses ICG cells through the clock-gate wrapper.
+
+``reg_clk`` enters on the west edge and has a small tree of its own in the
+west end of the band, for about 60 flops. In scan shift both clocks run at
+200 MHz.
+
+Power grid
+==========
+
+The slice has M1 and M2 rails on its rows, M5 straps that also reach the M4
+supply straps of the macros, and M6 straps, which are its supply pins. The
+top has M7 straps off the reserved tracks down to the slices' M6 pins and to
+its own rails, and an M8 and M9 mesh above. The chip's bumps feed the mesh,
+VDD and VSS each on a 50 um pitch, which gives about 50 of each over the die.
+The analysis models each bump as a 16 um pad on an M9 strap.
+
+The static drop limit of 3% of the supply is split between the levels,
+because their drops add. The top takes 2.0%, from the bumps to the slice
+pins and its own cells, and each slice takes 1.0%, from its M6 pins to its
+cells and macros. Each macro is taken at 1.2 mW, 15.6 mW per slice. This is
+an estimate, because it rests on the abstract SRAM model, and so is every
+drop computed with it.
+
+Port budgets
+============
+
+Top ports take their delays from the environment and the 25 ps setup
+uncertainty. Slice ports split each register-to-register path across the
+boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 32 24
+
+   * - Path
+     - Derivation (ps)
+     - Budget
+   * - Retire and fence pins to input registers
+     - 833 - 330 - 25
+     - 478 ps
+   * - Registers to retire ready, fence ready and L1 outputs
+     - 833 - 375 - 25
+     - 433 ps
+   * - Bank ready pin to grant register
+     - 833 - 415 - 25
+     - 393 ps, about 390 for wire and the last gate
+   * - Top issue and grant registers to slice input pins
+     - 40% of 833
+     - 333 ps
+   * - Slice input pins to slice registers
+     - 833 - 333 - 25
+     - 475 ps
+   * - Slice registers to slice output pins
+     - 35% of 833
+     - 292 ps
+   * - Slice output pins to top registers (spine and crossbar)
+     - 833 - 292 - 25
+     - 516 ps
+   * - Register port
+     - 4,000 - 2,000 - 25
+     - 1,975 ps
+
+The slice budgets start from the floorplan. They are set again once from
+flat timing of the first placement of both levels, and the new figures then
+replace these. Within the slice, the read from the farthest macro has 218 ps
+from clock to output (an estimate from the abstract SRAM model) and about
+560 ps for its wire to the read data register. SLVT cells are at most 28%
+of the cells, and LVT is the main flavor.
+
+Margins
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 20 20
+
+   * - Quantity
+     - Plan
+     - Limit
+     - Margin
+   * - Retire latency
+     - 4, worst 6
+     - 6
+     - none in the worst conflict
+   * - Drain latency
+     - 5
+     - 6
+     - 1 cycle
+   * - Entries per slice
+     - 32
+     - floor 12
+     - 20
+   * - Slice utilization
+     - 61.4%
+     - 62%
+     - 0.6 points
+   * - Flops per chain, slice and top
+     - 515 and 522
+     - 600
+     - 13%
+   * - North band tracks
+     - 86%
+     - 90%
+     - 4 points
+   * - Spine tracks
+     - 62%
+     - 90%
+     - 28 points
+   * - North edge pin places
+     - 81%
+     - 100%
+     - 19 points
+   * - Static drop
+     - see `Power grid`_
+     - 2.0% top, 1.0% slice
+     - measured at sign-off
+
+Sizing
+======
+
+``ENTRIES`` starts at 32. Cells are counted at the first synthesis and again
+at the first placement, and ``ENTRIES`` is then set within 12 to 32 to bring
+the placed count nearest to 255,000. The figures of those runs and the
+chosen value are recorded here when they exist.

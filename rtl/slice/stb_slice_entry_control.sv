@@ -143,8 +143,10 @@ module stb_slice_entry_control
   assign write_entry = hit_any ? hit_index : free_index;
 
   // close full, fenced, oldest and idle entries
+  // An entry offered for allocation still holds the idle ticks of its last occupant,
+  // so only an entry that is already open can expire.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_close
-    assign expired[e] = idle_active & (idle_ticks[e] >= timeout_q);
+    assign expired[e] = idle_active & open[e] & (idle_ticks[e] >= timeout_q);
     assign close[e]   = line_fence
                       | (written[e] & full[e])
                       | (close_pressure & oldest_open[e])

@@ -17,15 +17,9 @@ module stb_epoch_tracker
   output logic [SLICES-1:0][EPOCHS-1:0]  epoch_pending_seen
 );
 
-  // Cycles for which every slice must show that it has passed the drain epoch before its
-  // pending bits are believed. This covers a slice whose epoch_pending is registered up to
-  // two cycles behind its slice_epoch, so an entry allocated by the fence lookup is seen.
-  localparam int SETTLE = 2;
-
-  logic              all_passed;
-  logic              none_pending;
-  logic [SETTLE-1:0] passed_history;
-  logic              advance;
+  logic               all_passed;
+  logic               none_pending;
+  logic               advance;
   logic [EPOCH_W-1:0] distance;
 
   // register the slice epoch state
@@ -53,16 +47,9 @@ module stb_epoch_tracker
     end
   end
 
-  assign advance = all_passed && (&passed_history) && none_pending;
-
-  // wait for the pending bits to settle
-  always_ff @(posedge clk) begin
-    if (!rst_n || advance) begin
-      passed_history <= '0;
-    end else begin
-      passed_history <= {passed_history[SETTLE-2:0], all_passed};
-    end
-  end
+  // A slice registers its epoch and its pending bits from one entry state, so a slice
+  // seen past the drain epoch already shows every entry of that epoch it holds.
+  assign advance = all_passed && none_pending;
 
   // advance drain and retire epochs
   always_ff @(posedge clk) begin

@@ -71,8 +71,10 @@ module stb_reg_bridge
   end
 
   // raise the request until acknowledged
+  // A core reset drops the request, so that an access the master gave up during that
+  // reset is not performed later and acknowledged to the master's next request.
   always_ff @(posedge reg_clk) begin
-    if (!register_rst_n) begin
+    if (!register_rst_n || !core_up_at_register) begin
       request_level <= 1'b0;
     end else if (start) begin
       request_level <= 1'b1;

@@ -216,7 +216,9 @@ You may present a fence with or without stores.
 
 ``fence_ready`` is the retire ready and-ed with a free epoch. An epoch is in
 use from the fence that opens it (the reset opens the first) until its last
-line has been granted to the L1, and at most four are in use.
+line has been granted to the L1, and at most four are in use. The block sees
+the end of an epoch five cycles after that grant, so ``fence_ready`` rises
+five cycles after the grant at the earliest.
 ``fence_ready`` is therefore low whenever the retire ready is low, and also
 while four epochs are in use. In a cycle in which the retire ready is high and
 ``fence_ready`` is low, the stores you present with the fence transfer and
@@ -367,7 +369,7 @@ is in the ``clk`` domain and takes its reset value on ``rst_n``.
      - RW
      - 0x00000000
      - [0] valid. [5:4] slice of the first parity error. A write clears
-       valid.
+       valid and leaves the slice field as it was.
    * - 0x54
      - FIRST_ERROR_ADDR_LO
      - RO
@@ -471,7 +473,8 @@ Where requests meet
        port 1 wins.
    * - The two stores of a cycle go to two different lines of one slice.
      - Both are accepted and enter the slice in two successive cycles. The
-       ready is low for at least the next cycle.
+       ready can still be high in the cycle after the transfer and is low in
+       the cycle after that, for one cycle or more.
    * - A store goes to a line whose entry was allocated in the previous
        cycle.
      - It merges into that entry if it is still open.
@@ -506,8 +509,8 @@ Where requests meet
        the first-error fields load if FIRST_ERROR_STATUS[0] is 0. A parity
        error in a byte whose mask bit is 0 is ignored.
    * - Two slices drain lines with parity errors in one cycle.
-     - PARITY_ERROR_COUNT rises by two. Which slice the first-error fields
-       record is free.
+     - PARITY_ERROR_COUNT rises by two. If FIRST_ERROR_STATUS[0] is 0, the
+       first-error fields record the lower-numbered slice.
    * - A register write clears a counter in a cycle in which the counter
        counts.
      - Free. The events of that ``clk`` cycle may be counted or lost.

@@ -67,26 +67,45 @@ Function
 ========
 
 Each slice holds ``ENTRIES`` entries. An entry has a valid bit, an open bit,
-a 2-bit epoch, a 40-bit line address in the CAM, a 64-bit byte mask in the
-mask register file, a row of the age matrix, a write-pending bit, a granted
-bit and an idle tick counter. Line data and byte parity sit in the thirteen
-macros at the word whose address is the entry index.
+a ready bit, a 2-bit epoch, a 40-bit line address in the CAM, a 64-bit byte
+mask in the mask register file, its share of the age matrix and an 8-bit idle
+tick counter. Line data and byte parity sit in the thirteen macros at the
+word whose address is the entry index.
 
 The top sorts the stores of both retire ports to their slices and issues at
-most one line per slice per cycle. A slice looks up both lanes against every
-entry in one cycle. A store merges into the open entry of its line, or
-allocates a free entry, which was chosen one cycle ahead. When both lanes
-carry one line, lane 1 is the younger store and its bytes win where the masks
-overlap. The new mask is the old mask or-ed with both lane masks. The CAM,
-the masks and the matrix are flops written at the end of the lookup, so the
-lookup sees the entry allocated in the cycle before.
+most one line per slice per cycle. Two lanes that are valid for one slice in
+one cycle always carry one line, so the slice merges them in its lookup input
+register. The line takes the address of lane 0 (lane 1 when it comes alone),
+the or of both masks and, byte by byte, the data of lane 1 where its mask bit
+is set, because lane 1 is the younger store. Each lookup then compares one
+40-bit address against every entry and updates one mask. The line merges into
+the open entry of its address, or allocates the free entry, which was chosen
+one cycle ahead. The new mask is the old mask or-ed with the line mask. The
+CAM, the masks and the matrix are flops written at the end of the lookup, so
+the lookup sees the entry allocated in the cycle before.
 
-The age matrix holds, for each entry e, a bit for every entry j that is older
-than e. On allocation the row of the new entry is set to every valid entry.
-A store to a line whose entry is closed therefore allocates an entry that is
-ordered behind the old one. An entry is ready to drain when it is valid,
-closed, of the draining epoch, has no array write pending and has not been
-granted. The oldest ready line is the ready entry with no older ready entry.
+The free entry takes the line's address, mask, epoch and age row in every
+lookup, and stays invalid when the line merges into another entry. Its load
+enables therefore never wait for the compare result. The next free entry is
+chosen from the entries that are neither valid nor the free entry of this
+cycle, so an allocation always hands over to a different entry.
+
+The age matrix tells, for each entry e, which entries j are older than e.
+Only the lower triangle is stored, one flop for each pair of entries, because
+for two valid entries "j older than e" is the complement of "e older than j".
+On allocation the new entry becomes younger than every other entry, and a
+pair with an entry that is not valid is set again when that entry is
+allocated. A store to a line whose entry is closed therefore allocates an
+entry that is ordered behind the old one.
+
+The ready bit is a register, loaded in every cycle with valid, closed, of the
+draining epoch and not freed in this cycle. It replaces a write-pending and a
+granted bit. The array write lands on the edge after the lookup that closes
+the entry, the ready bit is set on that same edge at the earliest, and the
+first read of the line comes three edges later. A granted entry is freed on
+the edge that ends the cycle in which the slice sees the grant, and in that
+cycle the request logic leaves it out. The oldest ready line is the ready
+entry with no older ready entry.
 
 Retire pipeline
 ---------------
@@ -112,10 +131,10 @@ each step below ends at the clock edge that closes its cycle.
        token.
    * - 2
      - Slice
-     - Lookup input register.
+     - Lookup input register, which merges the two lanes into one line.
    * - 3
      - Slice
-     - Both lanes are looked up against every entry. The slice merges or
+     - The line is looked up against every entry. The slice merges or
        allocates, updates masks, matrix and close state, and loads the write
        register.
    * - 4
@@ -171,6 +190,22 @@ high only if nothing is left over after the issue of cycle t, every slice
 holds at least R credits after the spend of cycle t, and every slice is out
 of reset.
 
+The issue stage holds those three stores in the two retire input registers
+and one hold register for lane 1. Lane 0 always carries the port-0 input
+register. Lane 1 carries the hold register when it is full, and the port-1
+input register otherwise. While the ready is low, a store that was left over
+stays in its input register. While the ready is high, the input registers
+take the next pair at the same edge, so a port-1 store that was left over
+moves to the hold register instead. The held store is older than the pair
+behind it, and it always issues in the next cycle. When the held store and
+the port-0 store go to one slice, the port-0 store waits a cycle, even for
+one line, because the younger store of one line must come on lane 1.
+
+A fence that transfers with a pair whose port-1 store is left over waits
+beside the held store and goes out as the token in its issue cycle. No store
+issues beside a held fence, because every store behind it is younger. A
+fence that waits, like a store that waits, holds the ready low.
+
 The retire latency is counted in ``clk`` edges from the edge at which the
 store transfers to the edge at which the macro takes the write. It is 4
 nominal and at most 6, which is the bound, so the worst conflict uses the
@@ -196,11 +231,11 @@ Cycle 0 is the cycle in which the arbiter grants the line.
      - Slice
      - The slice sees ``drain_grant``, picks the entry from its copy of the
        request it presented in cycle 0, and drives read address and enable
-       to the thirteen macros. Address and mask of the entry enter the drain
-       pipeline, and the entry is freed.
+       to the thirteen macros. The entry is freed.
    * - 2
      - Slice
-     - Read data register on the spine side.
+     - Address and mask of the entry are read from the CAM and the mask
+       file and registered beside the read data, on the spine side.
    * - 3
      - Slice
      - Parity check, zeroing of invalid bytes, SEC-DED generation and
@@ -231,10 +266,24 @@ which one was taken. A line that becomes ready while older than both
 candidates is offered first in the next request. No line is granted twice,
 and a slice can drain one line in every cycle.
 
+The ranking in cycle t works from the ready bits of cycle t - 1, so it has
+not yet seen the grant that arrives in cycle t. The slice therefore ranks the
+three oldest ready lines, and ``drain_grant`` removes the granted one from
+them at the last multiplexer in front of the request register. The remaining
+two form the request. The third candidate is used only when one of the first
+two is removed.
+
+The address and mask of a granted entry are read in cycle 2, one cycle after
+the entry is freed. They cannot have been overwritten by then, because the
+free entries of the lookups in cycles 1 and 2 were chosen while the granted
+entry was still valid.
+
 Each bank with its ready high takes at most one offered line per cycle, by a
 rotating priority in which the slice last granted that bank drops to the
-lowest place. Bank ready gates the grant at the last gate level, because it
-arrives 415 ps into the cycle.
+lowest place. After a reset every bank names slice 0 as the last granted, so
+slice 1 leads at the first conflict. Bank ready arrives 415 ps into the
+cycle, so it enters only the AND-OR over the eight banks in front of each
+grant flop and the select of each bank's pointer.
 
 Close policy
 ------------
@@ -247,12 +296,15 @@ every cycle:
    merged in the same lookup, and the slice epoch advances by one after that
    lookup.
 3. The free entries are at most the larger of ``cfg_close_threshold`` and
-   R. The oldest open entry then closes, one per cycle.
-4. Idle close is enabled and the entry has taken no store for
+   R. The oldest open entry then closes, one per cycle. The test is
+   registered, so it uses the entry count of the cycle before.
+4. Idle close is enabled and the entry has counted at least
    ``cfg_idle_timeout`` ticks. A tick comes every 16 cycles from one counter
-   for the slice. The entry counts ticks from its allocation and clears the
-   count on every merge, so it closes between 16(T - 1) and 16T cycles after
-   its last store for a timeout of T. A timeout of 0 never closes.
+   for the slice. The entry clears its count at the end of its allocation
+   lookup and of every merge, and the count saturates at 255. For a timeout
+   of T the entry closes at an edge 16(T - 1) + 2 to 16T + 1 cycles after
+   the edge that ends the lookup of its last store. A timeout of 0 never
+   closes.
 
 The threshold has a hardware floor equal to R. Without it, a slice could fill
 with open entries and hold fewer than R credits, and the retire ready would
@@ -269,14 +321,26 @@ cycle are older than the token.
 
 Each slice reports ``slice_epoch`` (the epoch it gives to new entries) and
 ``epoch_pending``, in which bit e is set while a valid entry has epoch e. Both
-outputs are registered from the same entry state, so the tracker never sees a
-slice past epoch e before it sees every entry of e that the slice holds. The
-tracker moves ``drain_epoch`` from e to e + 1 when every slice reports a
-``slice_epoch`` other than e and none reports ``epoch_pending[e]``. Only
-lines of ``drain_epoch`` are ready, which holds every younger epoch back
-until the older one has drained from every slice. Because the drain latency
-is the same for every slice, each line of epoch e reaches its port before
-any line of e + 1.
+outputs are registered from the same entry state, in the same cycle. The
+entries that the fence lookup allocates take the old epoch, and the slice
+epoch advances at the same edge, so the tracker never sees a slice past epoch
+e before it sees every entry of e that the slice holds.
+
+The tracker registers both outputs of every slice once, and from these
+registers it moves ``drain_epoch`` from e to e + 1 when every slice reports a
+``slice_epoch`` other than e and none reports ``epoch_pending[e]``. No
+settling time is needed beyond that register, because both outputs of a
+slice always come from one cycle. The slice registers ``drain_epoch`` again
+before its ready bits use it, so a new draining epoch takes effect on
+readiness two cycles after the tracker moves it. Only lines of
+``drain_epoch`` are ready, which holds every younger epoch back until the
+older one has drained from every slice. Because the drain latency is the
+same for every slice, each line of epoch e reaches its port before any line
+of e + 1. The entry of the last line of an epoch is freed at the edge after
+its grant register loads, the slice and the tracker register that at the
+next two edges, and the fence ready register follows at the edge after. So
+``fence_ready`` can rise in the fifth cycle after the grant of the last line
+of the oldest epoch.
 
 An epoch is in use from ``drain_epoch`` up to the retire epoch, both
 included, and a fence needs a free epoch, so at most four are in use.
@@ -329,10 +393,11 @@ count from the issue.
      - The lookup allocates, and the full mask closes the entry.
    * - 3
      - Slice
-     - The array write is done and write pending clears.
+     - The array write is done, and the ready bit of the closed entry is
+       set.
    * - 4
      - Slice
-     - The entry is ready and enters the request register.
+     - The entry is ranked and enters the request register.
    * - 5
      - Top
      - The arbiter grants the line.
@@ -406,7 +471,8 @@ refer to the pipelines above.
      - Registered from one entry state, as given in `Epochs`_.
    * - ``drain_epoch[1:0]``
      - in
-     - Tracker register.
+     - Tracker register. The slice registers it again, so it reaches the
+       ready bits two cycles after it changes.
    * - ``drain_req_valid[1:0]``, ``drain_req_entry0``, ``drain_req_entry1``,
        ``drain_req_bank0[2:0]``, ``drain_req_bank1[2:0]``
      - out
@@ -430,11 +496,14 @@ refer to the pipelines above.
        ``event_error_addr[39:0]``
      - out
      - One-cycle events. ``event_merge`` has a bit per lane for a store that
-       merged without allocating. ``event_drain`` and the parity error come
-       with ``drain_valid``, the error with the line address.
+       merged without allocating. Bit 1 is also set for lane 1 of a pair that
+       opens a new entry, because that store merges into the entry that lane
+       0 opens. ``event_drain`` and the parity error come with
+       ``drain_valid``, the error with the line address.
    * - ``event_valid_count``, ``event_open_count``
      - out
-     - Valid and open entries, for SLICE_STATUS.
+     - Valid and open entries, registered from the entry state, for
+       SLICE_STATUS.
    * - ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      - Scan, as given in `Scan`_.
@@ -524,13 +593,24 @@ Register bridge and resets
 
 ``reg_clk`` clocks only the port side of the register bridge, and the
 registers themselves are in the ``clk`` domain. The port side takes address,
-write flag and write data into hold registers while the bridge is idle and
-raises a request flag. The flag crosses to ``clk`` through a two-flop
+write flag and write data into hold registers when an access starts from
+idle, and raises a request flag. Only write data [7:0] is held, because no
+writable field is wider. The flag crosses to ``clk`` through a two-flop
 synchronizer. The ``clk`` side performs the access once for each rising
 request, takes read data into a hold register and raises an acknowledge flag,
-which crosses back the same way. The hold registers have no reset and load
-only while the handshake is idle, so a reset never changes a value that the
-other domain samples.
+which crosses back the same way. When the port side sees the acknowledge, it
+loads ``reg_rdata`` from the read hold register into a 32-flop register of
+its own and raises ``reg_ack`` at the same edge, so both change only at
+``reg_clk`` edges. The hold registers have no reset and load only while the
+handshake is idle, so a reset never changes a value that the other domain
+samples. The bridge is idle again once the port side has dropped its request
+and seen the acknowledge fall.
+
+The register block counts STORE_COUNT from a registered copy of the retire
+transfers and DRAIN_COUNT from ``event_drain``, so both count one or two
+cycles after the event. A write that clears a counter takes priority over
+the events of that cycle, which are lost. When two slices report parity
+errors in one cycle, the first-error fields record the lower-numbered slice.
 
 Each domain has its own reset synchronizer, which asserts at once and
 releases on the second edge. The core reset reaches the slices through a
@@ -538,7 +618,10 @@ short registered pipeline. Each domain sees the other's reset only through
 a two-flop synchronizer on its own clock, which asserts and releases on that
 clock. The reset of one domain therefore changes logic of the other only at
 the other's own clock edges. While a domain sees either reset, it holds its
-half of the bridge idle, and ``reg_ack`` stays low.
+half of the bridge idle, and ``reg_ack`` stays low. On the port side this
+drops the request flag during a core reset as well, so that an access the
+master gave up during the reset is not performed later and acknowledged to
+its next request. A request still held when the reset ends starts again.
 
 Minimum reset lengths
 ---------------------
@@ -614,72 +697,73 @@ Scan
 ====
 
 Every flop is on a scan chain, and clock gates are ICG cells whose test
-enable is ``scan_en``. A chain holds at most 600 flops and stays within one
-slice or the top. S and T are fixed at the first synthesis with 10% margin,
-which is at most 540 flops per chain then. The top chains include the 2,724
-flops of the spare drain stage (four slice buses of 681 bits), so that the
-scan ports stay the same if that stage is added. One top chain holds the
-``reg_clk`` flops. Scan flops are swapped in after the floorplan and
-stitched by location after the first global placement.
+enable is ``scan_en``. The four flops of the two reset synchronizers are the
+exception, because the asynchronous-reset flop has no scan twin. A chain
+holds at most 600 flops and stays within one slice or the top. S and T are
+fixed at the first synthesis with 10% margin, which is at most 540 flops per
+chain then. The top chains include the 2,724 flops of the spare drain stage
+(four slice buses of 681 bits), so that the scan ports stay the same if that
+stage is added. One top chain holds the ``reg_clk`` flops. Scan flops are
+swapped in after the floorplan and stitched by location after the first
+global placement.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Flops, estimate at ``ENTRIES`` = 32
+   * - Flops at the first synthesis, ``ENTRIES`` = 32
      - Slice
      - Top, ``clk``
      - Top, ``reg_clk``
-   * - Entry CAM, masks, age matrix and state
-     - 4,770
+   * - Entry CAM, masks, age matrix (lower triangle) and state
+     - 4,240
      -
      -
-   * - Lookup input and write registers
-     - 1,880
+   * - Lookup input register (one merged line) and write register
+     - 1,265
      -
      -
    * - Drain pipeline, read data and output registers
-     - 1,470
+     - 1,363
      -
      -
-   * - Requests, credits, events and status
-     - 110
+   * - Requests, free entry, configuration, epochs, events and status
+     - 91
      -
      -
-   * - Retire input, left-over slot and issue registers
+   * - Retire input, hold and issue registers
      -
-     - 3,090
+     - 3,098
      -
    * - L1 output registers
      -
-     - 5,450
+     - 5,448
      -
-   * - Arbiter, tracker, credits, register block and slice events
+   * - Arbiter, tracker, credits, register block, bridge and resets
      -
-     - 750
+     - 474
      -
    * - Spare drain stage
      -
-     - 2,720
+     - 2,724
      -
    * - Register bridge, port side
      -
      -
-     - 60
+     - 63
    * - Total
-     - 8,230
-     - 12,010
-     - 60
+     - 6,959
+     - 11,744
+     - 63
    * - Chains and flops per chain
-     - 16 of 515
-     - 23 of 522
-     - 1 of 60
+     - 16 of 435
+     - 23 of 511
+     - 1 of 63
 
 S = 16 chains per slice and T = 24 at the top, 23 on ``clk`` and one on
-``reg_clk``, give 88 scan ports. The top estimate assumes that the left-over
-stores of the issue stage stay in the input register plus one slot. With a
-register of its own for each of the three, the top would need 25 chains, so
-the first synthesis confirms T before the ports are frozen.
+``reg_clk``, give 88 scan ports. The issue stage keeps its left-over stores in
+the two retire input registers and one hold register, which is what the
+chain count of the top was planned for, so T = 24 stands.
 
 In scan shift, ``clk`` and ``reg_clk`` are both driven at 200 MHz, every
 flop shifts on its own domain's clock, ``scan_mode`` bypasses the reset
@@ -992,9 +1076,9 @@ Margins
      - 62%
      - 0.6 points
    * - Flops per chain, slice and top
-     - 515 and 522
+     - 435 and 511
      - 600
-     - 13%
+     - 15%
    * - North band tracks
      - 86%
      - 90%

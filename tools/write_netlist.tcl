@@ -1,0 +1,4 @@
+# Layout to netlist
+
+read_db $::env(LAYOUT_DB)
+write_verilog $::env(LAYOUT_NETLIST)

@@ -1,0 +1,33 @@
+# Slice abstract views
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set stage $::env(SLICE_STAGE)
+set out $::env(SLICE_ABSTRACT)
+set view $::env(SLICE_VIEW)
+read_db $::env(RESULTS_DIR)/$stage.odb
+
+if {$view eq "lef"} {
+  # write the layout views once
+  write_def $out/stb_slice.def
+  write_abstract_lef -bloat_occupied_layers $out/stb_slice.lef
+  puts "slice abstract: $out/stb_slice.lef"
+} else {
+  # Time the view from constraints without port drivers, which the model would
+  # otherwise count into every arc.
+  if {[string index $stage 0] >= 4} {
+    set ::clock_tree_built 1
+  }
+  read_sdc $out/stb_slice_views.sdc
+  source $::env(LAYER_PARASITICS_FILE)
+  if {$stage eq "5_route"} {
+    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  } elseif {[string index $stage 0] >= 5} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model -corner $view -library_name stb_slice_$view $out/stb_slice_$view.lib
+  puts "slice abstract: $out/stb_slice_$view.lib"
+}

@@ -19,20 +19,24 @@ module fakeregfile_32x46 (
 
   // masked write, recorded for the testbench
   always @(posedge wclk) begin
-    if (wen_in) begin
+    if (wen_in === 1'b1) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
       stb_sram_record_pkg::record($realtime, path, int'(waddr_in), wdata_in, wmask_in);
     end
+  end
+
+  // injected corruption
+  always @(stb_sram_record_pkg::corrupt_request) begin
     if (stb_sram_record_pkg::corruption_for(path)) begin
+      stb_sram_record_pkg::corrupt_pending = 1'b0;
       mem[stb_sram_record_pkg::corrupt_address] <= mem[stb_sram_record_pkg::corrupt_address]
                                                    ^ stb_sram_record_pkg::corrupt_bits;
-      stb_sram_record_pkg::corrupt_pending = 1'b0;
     end
   end
 
   // registered read
   always @(posedge rclk) begin
-    if (ren_in) begin
+    if (ren_in === 1'b1) begin
       rdata_out <= mem[raddr_in];
     end
   end

@@ -1,0 +1,19 @@
+// Clock gate cell model for standalone simulation
+
+module ICGx2_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // transparent while the clock is low
+  always_latch begin
+    if (!CLK) enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule

@@ -1,0 +1,81 @@
+# Store buffer top
+
+TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TOP_ROOT := $(abspath $(TOP_FLOW)/../..)
+
+export DESIGN_NAME     = stb_top
+export DESIGN_NICKNAME = stb_top
+export PLATFORM        = asap7
+
+# hardened slice views
+export SLICE_LEF ?= $(TOP_ROOT)/build/slice/abstract/stb_slice.lef
+export SLICE_LIB_SLOW ?= $(TOP_ROOT)/build/slice/abstract/stb_slice_slow.lib
+export SLICE_LIB_FAST ?= $(TOP_ROOT)/build/slice/abstract/stb_slice_fast.lib
+
+# libraries: LVT for flops and clock buffers, SLVT for repair, RVT for the clock gate cell alone
+export ASAP7_USE_VT    = LVT SLVT RVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SLICE_LIB_SLOW)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST)
+export ADDITIONAL_LEFS = $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(SLICE_LIB_SLOW)
+export GDS_ALLOW_EMPTY = stb_slice
+
+# constraints
+export SDC_FILE      = $(TOP_ROOT)/constraints/stb_top_func.sdc
+export TOP_SDC_FILE  = $(SDC_FILE)
+
+# reproducible runs
+export OR_SEED = 1
+export NUM_CORES = 4
+export SKIP_REPORT_METRICS = 1
+
+# floorplan: die from the slice outline
+export TOP_ASPECT        = 1.3
+export TOP_NORTH_BAND    = 100
+export TOP_CHANNEL       = 8
+export TOP_SOUTH_MARGIN  = 5
+export TOP_SPINE_MIN     = 90
+export PRE_FLOORPLAN_TCL  = $(TOP_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
+export MACRO_PLACE_HALO   = 2 2
+export MACRO_ROWS_HALO_X  = 2
+export MACRO_ROWS_HALO_Y  = 2
+export REMOVE_ABC_BUFFERS = 1
+export TOP_RETIRE_CELLS  = ^u_retire_steer\.input
+export TOP_ARBITER_CELLS = ^u_(bank_arbiter|epoch_tracker)\.
+export TOP_BRIDGE_CELLS  = ^u_reg_bridge\.
+export TOP_BANK_CELLS    = ^g_bank\\?\[BANK\\?\]\.u_l1_output\.
+export TOP_BANK_DEPTH    = 17
+
+# power grid
+export PDN_TCL       = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL  = $(TOP_FLOW)/bumps.tcl
+export TOP_BUMP_PITCH = 50
+export TOP_BUMP_PAD   = 16
+
+# placement
+export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_report.tcl
+export TOP_SCAN_CHAINS   = 24
+export TOP_SCAN_FIRST    = 64
+export TOP_SCAN_MAX      = 600
+export TOP_SYNC_FIRST    = stage1
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL   = $(TOP_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+# Keep the congested first routes, so that their overflow can be read, and
+# leave repair off on them until the band routes.
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_report.tcl
+export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW)/layer_rc.tcl

@@ -1,0 +1,4 @@
+# Placement report
+
+set stage place
+source [file dirname [info script]]/stage_report.tcl

@@ -1,0 +1,13 @@
+# Timing repair behind the tree
+
+# Read the constraints again now that the tree is built, so that the port
+# budgets count from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# report
+source [file dirname [info script]]/cts_report.tcl

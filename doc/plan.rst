@@ -783,62 +783,143 @@ uses a band along the north edge and the channels between slices.
 Slice outline
 -------------
 
-A slice holds about 8,230 scan flops at 0.36 um2, about 44,300 other cells
-at about 0.13 um2 and thirteen macros of 6.08 x 16.8 um (1,330 um2), about
-10,000 um2 in all. At 62% utilization that needs 16,130 um2, taken as 148 x
-110 um (16,280 um2, 61.4%). The 110 um edge faces the spine. It carries
-2,053 pins, and M4 and M6 give 2,292 and 1,719 tracks along it, so the pins
-take 51% of all tracks there, more than every second track. A taller slice
-would ease the pins but widen the spine beyond what it needs, so 110 um is
-kept.
+The outline is sized from the synthesized slice. Synthesis at ``ENTRIES`` =
+32 gives 5,391 um2 of cells and macros (LEF area, thirteen macros of 6.08 x
+16.8 um included). Layout adds the scan twins, a buffer on every port, repair
+and hold buffers, which the growth factor of 1.25 covers. The placed slice is
+then sized for 62% utilization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Synthesized area
+     - cells and macros
+     - 5,391 um2
+   * - Placed area
+     - 5,391 x 1.25
+     - 6,739 um2
+   * - Core area
+     - 6,739 / 0.62
+     - 10,869 um2
+   * - Core height
+     - five arrays and 2 um halos, rounded to two rows
+     - 90.180 um
+   * - Core width
+     - 10,869 / 90.180, on the 0.432 um grid
+     - 120.528 um
+   * - Slice outline
+     - core and a 1.08 um margin on every side
+     - 122.688 x 92.340 um
+
+The planned aspect of 148:110 gives a core 89.9 um high, which holds four
+arrays in a column. The height is raised to the 90.0 um of five arrays, which
+keeps the aspect within a tenth of the plan (1.34), so that thirteen arrays
+fit in three columns. Sized from the synthesized area alone, the core would be
+8,695 um2, and the routed slice would fill 75.6% of it.
+
+The growth measured after routing is 1.22 (6,577 um2 over 5,391 um2), so the
+routed slice fills 60.5% of the core, against the 62% target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage
+     - Cells
+     - Area (um2)
+     - Utilization
+   * - Floorplan input
+     - 27,381
+     - 5,391
+     - 49.6%
+   * - Placed, scan flops and port buffers
+     - 31,087
+     - 6,281
+     - 57.8%
+   * - Clock tree and repair
+     - 33,077
+     - 6,525
+     - 60.0%
+   * - Routed
+     - 33,377
+     - 6,577
+     - 60.5%
+
+Cell counts leave out the 2,933 taps, and the areas include taps and
+macros. The 92.340 um edge faces the spine. It carries 2,053 pins, and M4 and
+M6 give 1,923 and 1,442 tracks along it, so the pins take 61% of all tracks
+there. The lookup lanes, ``lookup_fence`` and ``rst_n`` take 1,236 pins below
+``clk``, which sits at y = 46.14 um, and the other 816 pins lie above it.
 
 Die regions
 -----------
+
+The die is derived from the slice outline. Its height is the south margin, two
+slices, the channel and the north band. Its width is 1.3 times the height, and
+the spine takes what the slices leave of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Derivation
+   * - Height
+     - 5.184 + 2 x 92.340 + 8.076 + 100.140 = 298.080 um
+   * - Width
+     - 1.3 x 298.080 = 387.504 um
+   * - Spine
+     - 387.504 - 2 x 122.688 = 142.128 um, at least 95 um needed
 
 Coordinates are in um from the south-west corner of the die.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 30 44
+   :widths: 26 34 40
 
    * - Region
      - Extent
      - Set by
    * - West slices
-     - x 0 to 148
+     - x 0 to 122.688
      - Slice outline
    * - Spine
-     - x 148 to 285 (137 wide)
-     - Aspect 1.3 once the slices and band are fixed. It needs at least
-       95 um, see below.
+     - x 122.688 to 264.816 (142.128 wide)
+     - Aspect 1.3 once the slices and band are fixed
    * - East slices
-     - x 285 to 433
+     - x 264.816 to 387.504
      - Slice outline
    * - South margin
-     - y 0 to 5
-     - Edge clearance, because the retire pins lie within the spine
+     - y 0 to 5.184
+     - Edge clearance of 5 um on the M4 track grid, because the retire pins lie
+       within the spine
    * - South slices
-     - y 5 to 115
+     - y 5.184 to 97.524
      - Slice outline
    * - Channel
-     - y 115 to 123 (8 high)
+     - y 97.524 to 105.600 (8.076 high)
      - Plain, at most 10 um
    * - North slices
-     - y 123 to 233
+     - y 105.600 to 197.940
      - Slice outline
    * - North band
-     - y 233 to 333 (100 high)
+     - y 197.940 to 298.080 (100.140 high)
      - East-west wires, see below
    * - Die
-     - 433 x 333
+     - 387.504 x 298.080
      - Aspect 1.300
 
-``u_slice0`` is south-west, ``u_slice1`` south-east, ``u_slice2`` north-west
-and ``u_slice3`` north-east. The east slices are placed R0 and the west
-slices MY, so one abstract serves all four with its pins on the spine side.
-MY keeps the height of every pin, so the slice origins need only lie on the
-0.192 um grid that the top's M4 and M6 tracks share, and the outline corners
-on the placement sites (0.054 x 0.270 um).
+``u_slice0`` is south-west, ``u_slice1`` north-west, ``u_slice2`` south-east
+and ``u_slice3`` north-east, so even slices are the south ones. The east
+slices are placed R0 and the west slices MY, so one abstract serves all four
+with its pins on the spine side. MY keeps the height of every pin, so the
+slice origins need only lie on the 0.192 um grid that the top's M4 and M6
+tracks share, and the outline corners on the placement sites (0.054 x 0.270
+um).
 
 Routing capacity
 ----------------
@@ -864,17 +945,19 @@ half of M2 and M3 where the region also holds cells, and two thirds of M7.
      - 3,170
      - 2,966
      - 107%
-   * - Spine at mid-height (M3, M5, M7, 137 um)
+   * - Spine at mid-height (M3, M5, M7, 142 um)
      - 2,850: lanes to the north slices 1,237, drains of the south slices
        1,362, their requests, grants, epochs, configuration, events and scan
        250
-     - 4,638
-     - 62%
+     - 4,810
+     - 59%
 
 The band is 100 um because 80 um would not hold the wires once the band's
 own cells take M2. At 90% use the spine needs 95 um, and the aspect gives it
-137 um, which leaves room for the steering and issue logic in its lower
-part.
+142 um, which leaves room for the steering and issue logic in its lower
+part. These counts are crossings of region boundaries. The first global
+route of the top still overflows inside the regions, above all on M2 and M4,
+so the counts are not confirmed by routing yet.
 
 Pins
 ----
@@ -892,18 +975,18 @@ Pins
      - L1 banks 0 to 7, west to east, 682 each, ready at the end nearest the
        spine
      - 5,456
-     - 6,766 on M5, M7
-     - 81%
+     - 6,054 on M5, M7
+     - 90%
    * - South
      - Retire 0, fence, ``clk`` and ``rst_n`` at the center, retire 1, all
        within the spine
      - 1,240
-     - 2,140 on M5, M7
-     - 58%
+     - 2,220 on M5, M7
+     - 56%
    * - West
      - Register port, ``reg_clk``, ``reg_rst_n`` and scan, within the band
      - 263
-     - 1,823 on M4, M6
+     - 1,825 on M4, M6
      - 14%
    * - East
      - None
@@ -917,10 +1000,12 @@ stated part of it. Pins on M7 keep off the reserved tracks.
 Layers
 ------
 
-The slices route signals and supplies on M1 to M6 and have their supply pins
-on M6 straps. The top routes signals on M1 to M7, with every third M7 track
-blocked over the whole die for core buses that cross the block. Of the 6,766
-M7 tracks across the die, 2,255 are reserved. M8 and M9 carry power only.
+The slices route signals on M2 to M6, because M1 carries the rails and the
+cells' pins, and have their supply pins on M6 straps. The slice clock is
+routed from M4 up. The top routes signals on M1 to M7, with every third M7
+track blocked over the whole die for core buses that cross the block. Of the
+6,054 M7 tracks across the die, 2,018 are reserved. M8 and M9 carry power
+only.
 
 Placement of the logic
 ----------------------
@@ -930,15 +1015,17 @@ and the steering and issue logic in the lower spine. The arbiter and the
 epoch tracker sit at the north end of the spine, near the bank-ready pins.
 The crossbar and the output register of each bank lie in the band under that
 bank's pins. The register bridge and register block sit at the west end of
-the band. The top's crossbar and arbiter cells may be grouped per bank by a
-hypergraph cut.
+the band. Grouping the crossbar cells per bank was tried at the first
+placements and is not used, because it raised the early global-route overflow
+from about 90,000 to 552,508 tracks.
 
 In the slice, the lookup inputs sit on the lower half of the spine-side edge,
 the drain request, grant and data and the configuration, event and scan pins
-on the upper half, and the clock at the middle. A register strip 12 um deep
-lies along the pin edge. The macros stand behind it in three columns parallel
-to that edge, R0 in the slice, so that their M4 pins face the spine side. The
-CAM, mask file and matrix lie beyond the macros.
+on the upper half, and the clock at the middle. A register strip of 27% of
+the core width (32.5 um) lies along the pin edge. The macros stand behind it
+in three columns parallel to that edge, R0 in the slice, so that their M4
+pins face the spine side. The CAM, mask file and matrix lie beyond the
+macros.
 
 .. list-table::
    :header-rows: 1
@@ -949,25 +1036,25 @@ CAM, mask file and matrix lie beyond the macros.
      - x from the spine-side edge (um)
      - y (um)
    * - 1
-     - 5
-     - 12.0 to 18.1
-     - 9.0 to 101.0
+     - 4
+     - 33.642 to 39.722
+     - 3.072 to 89.280, 6.336 apart
    * - 2
      - 4
-     - 34.1 to 40.2
-     - 18.4 to 91.6
+     - 51.678 to 57.758
+     - 3.072 to 89.280, 6.336 apart
    * - 3
-     - 4
-     - 56.2 to 62.2
-     - 18.4 to 91.6
+     - 5
+     - 69.768 to 75.848
+     - 3.072 to 89.280, 0.576 apart
 
-Macros in a column are 2 um apart, and each has a 1 um keep-out. The 16 um
-channels between columns leave rows of 14 um, the narrowest that still get
-tap cells, for the buffers and mask fan-out of the column behind. The space
-between macros of a column is blocked for cells. Columns 2 and 3 cross the
-columns in front of them on M6, about 800 wires over 73 um, or 1,150 tracks.
-These positions are the first layout, which the first placement and its
-congestion map confirm.
+Coordinates are those of the slice outline, margin included. The column of
+five stands farthest from the pins, because the wires to the far column and
+beyond cross the columns in front of it through their gaps, and a column of
+five leaves almost none. With the column of five in front, the first global
+route overflowed by 2,038 tracks, and with it at the back by 56. Each macro
+has a 2 um halo, and the channels of about 12 um between columns hold the
+write path and the hold buffers of the column behind.
 
 Clocking
 ========
@@ -1099,7 +1186,48 @@ Margins
 Sizing
 ======
 
-``ENTRIES`` starts at 32. Cells are counted at the first synthesis and again
-at the first placement, and ``ENTRIES`` is then set within 12 to 32 to bring
-the placed count nearest to 255,000. The figures of those runs and the
-chosen value are recorded here when they exist.
+The plan gave 52,500 placed cells a slice and 45,000 to the top, 255,000 in
+all. Cells were counted at the first synthesis and the first placement of
+both levels, and again on the layout as built. Counts leave out taps,
+endcaps and macros, and the top's counts include its port buffers and
+repeaters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Stage, ``ENTRIES`` = 32
+     - Slice
+     - Four slices
+     - Top
+     - Total
+   * - Plan
+     - 52,500
+     - 210,000
+     - 45,000
+     - 255,000
+   * - First synthesis
+     - 27,504
+     - 110,016
+     - 31,428
+     - 141,444 (55%)
+   * - First placement
+     - 31,131
+     - 124,524
+     - 56,849
+     - 181,373 (71%)
+   * - As built (slice routed, top after the clock tree)
+     - 33,377
+     - 133,508
+     - 60,027
+     - 193,535 (76%)
+
+The slice places at 59% of its plan and the top at 126% of its plan, because
+the repeaters on the lane and drain buses come to about 18,000 cells. The
+slice's 2,933 taps and the top's 6,812 taps and endcaps are counted apart.
+
+``ENTRIES`` stays at 32, the top of its range of 12 to 32. The design at full
+size places well below the 255,000 of the plan, so a smaller value would only
+move the count farther from it, and a larger one is outside the range. The
+count is not brought nearer the plan by padding the design with cells or by
+cutting function, because neither is allowed.

@@ -1,0 +1,297 @@
+====
+Runs
+====
+
+Every run of the layout that is on record is listed here, slice first and top second, in
+the order the runs were made. All runs were made on 2026-12-23, at 833 ps, on four
+threads. Setup is the worst slack at the slow corner and hold the worst slack at the fast
+corner, in ps, and TNS is the setup TNS. Cells are placed standard cells without taps,
+endcaps and macros. Overflow is the global router's count of tracks over capacity, and DRC
+is the detailed router's final violation count.
+
+Slack figures marked "est." time the data arrays through their typical-only Liberty with a
+10% derate, or time the top through slice views built from it, so they are estimates. A
+dash means that the stage did not produce the figure.
+
+Slice
+-----
+
+Commands are ``make -f tools/slice.mk`` with the target given. A target runs every stage
+before it whose inputs have changed, so one run can reach several stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 14 10 9 10 6 10 14 5 10 8
+
+   * - Time
+     - Run
+     - Target
+     - Stage
+     - Setup
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Util.
+   * - 08:34
+     - Floorplan with the repair before the barred cells
+     - slice-floorplan
+     - 2_floorplan
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 27,504 in, 26,812 resized
+     - 49.5% in
+   * - 08:37
+     - First synthesis and placement
+     - slice-place
+     - 1_synth
+     - -4 (estimate of the layout)
+     - -
+     - -
+     - -
+     - -
+     - 27,504 (6,960 registers)
+     - -
+   * - 08:37
+     - First synthesis and placement
+     - slice-place
+     - 3_place
+     - +32.6 est.
+     - 0
+     - -13.3 est.
+     - -
+     - -
+     - 31,131
+     - 57.6%
+   * - 09:06
+     - Arrays on their own buffers, hold margin 6 ps
+     - slice-cts
+     - 4_cts
+     - +11.7 est.
+     - 0
+     - +6.0 est.
+     - -
+     - -
+     - 32,752
+     - 59.8%
+   * - 09:11
+     - First global route
+     - slice-grt
+     - 5_1_grt
+     - +12.5 est.
+     - 0
+     - +6.6 est.
+     - 74, 18 after repair
+     - -
+     - 34,300
+     - 60.8%
+   * - 09:14
+     - First detailed route, outline 120.528 um wide
+     - slice-route
+     - 5_route
+     - +39.9 est.
+     - 0
+     - +8.1 est.
+     - 137, 57 after repair
+     - 0
+     - 33,383
+     - 60.5%
+   * - 10:03
+     - Final synthesis
+     - slice-abstract
+     - 1_synth
+     - -4 (estimate of the layout)
+     - -
+     - -
+     - -
+     - -
+     - 27,381 (6,959 registers)
+     - -
+   * - 10:04
+     - Final placement
+     - slice-abstract
+     - 3_place
+     - +5.9 est.
+     - 0
+     - -13.1 est.
+     - -
+     - -
+     - 31,087
+     - 57.8%
+   * - 10:04
+     - Final clock tree
+     - slice-abstract
+     - 4_cts
+     - +27.4 est.
+     - 0
+     - +6.5 est.
+     - -
+     - -
+     - 33,077
+     - 60.0%
+   * - 10:05
+     - Final global route
+     - slice-abstract
+     - 5_1_grt
+     - +18.4 est.
+     - 0
+     - +7.7 est.
+     - 142, 64 after repair
+     - -
+     - 33,377
+     - 60.5%
+   * - 10:05
+     - Final detailed route, extracted
+     - slice-abstract
+     - 5_route
+     - +30.5 est.
+     - 0
+     - +7.6 est.
+     - -
+     - 0
+     - 33,377
+     - 60.5%
+
+The 10:03 to 10:06 rows are one run of ``slice-abstract SLICE_ABSTRACT_SOURCE=5_route``,
+which also wrote the views that the top reads. Its floorplan was skipped as unchanged from
+a floorplan run at 09:29. Utilization is the LEF area of cells, taps and macros over the
+core. The slice has 2,933 taps (2,947 in the 08:37 run) and 13 macros in every row.
+
+Two earlier trials are known only from the engineers' notes, because their logs were
+overwritten: the arrays in three columns of 5, 4 and 4 with the fullest column nearest the
+pins (2,038 tracks of global-route overflow), and the arrays clocked from the nearest
+register leaf (594 ps of clock slew, setup -96 ps, 6,875 hold buffers when repair stopped
+at its limit). The scratch sign-off runs on the routed slice are recorded in *Slice grid
+on hook buffers*.
+
+Top
+---
+
+Commands are ``make -f tools/top.mk`` with the target given. The top was placed with a
+stand-in slice first and then with the slice views of the day, and each placement was
+followed by an early global route (``top-early-route``), whose overflow is listed. Top
+cells include port buffers and repeaters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 16 10 9 10 8 8 12 5 11
+
+   * - Time
+     - Run
+     - Target
+     - Stage
+     - Setup
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+   * - 08:38 to 09:00
+     - First synthesis, with the slice views of 08:38
+     - top-synth
+     - 1_synth
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 31,428 (9,105 registers), 25 ties
+   * - 08:40
+     - Stand-in slice 148 x 110 um, die 433.8 x 333.7 um, own synthesis
+     - top-place
+     - 3_place
+     - -185 on the request path est.
+     - -
+     - -
+     - -
+     - -
+     - 55,650
+   * - 09:00
+     - Run 1, die 387.5 x 298.1 um, density 0.45
+     - top-place
+     - 3_place
+     - -17.3 est.
+     - -43.0
+     - -0.4 est.
+     - 90,766
+     - -
+     - 56,849
+   * - 09:05
+     - Run 2, density 0.30
+     - top-place
+     - 3_place
+     - -32.5 est.
+     - -139.5
+     - -0.0 est.
+     - 91,838
+     - -
+     - 55,978
+   * - 09:11
+     - Run 3, band 130 um
+     - top-place
+     - 3_place
+     - -50.3 est.
+     - -264.1
+     - -0.3 est.
+     - 78,038
+     - -
+     - 59,414
+   * - 09:23
+     - Run 4, crossbar grouped by bank
+     - top-place
+     - 3_place
+     - -11.9 est.
+     - -40.9
+     - -0.0 est.
+     - 552,508
+     - -
+     - 64,692
+   * - 09:31
+     - Run 5
+     - top-place
+     - 3_place
+     - -18.8 est.
+     - -18.8
+     - -0.5 est.
+     - 87,920
+     - -
+     - 56,470
+   * - 10:11
+     - Run 6, slice views of 10:06
+     - top-place
+     - 3_place
+     - -1.8 est.
+     - -1.8
+     - -0.3 est.
+     - -
+     - -
+     - 56,680
+   * - 10:12
+     - Run 6, clock tree and repair
+     - top-cts
+     - 4_cts
+     - +36.7 est.
+     - 0
+     - +10.0 est.
+     - -
+     - -
+     - 60,027
+   * - 10:14
+     - Run 6, first global route
+     - top-grt
+     - 5_1_grt
+     - -190.5 est.
+     - -29,315.7
+     - -23.5 est.
+     - 78,621
+     - -
+     - 60,027
+
+The first synthesis has no log of its own left, and its figures are those of the top
+engineer's count. The stand-in row comes from the floorplan log of 08:40 and the same
+count. The synthesis was run again at 10:09 (31,174 cells, 9,087 registers, estimate met with 6 ps to spare). The
+top was being placed again at 11:42, and no detailed route of the top has run yet.

@@ -22,4 +22,4 @@ model = ["tb/stb_sram_record_pkg.sv", "tb/fakeregfile_32x46.sv"]
 name = "stb_slice"
 lef = "build/slice/abstract/stb_slice.lef"
 gds = "build/slice/results/asap7/stb_slice/base/6_final.gds"
-lib = { slow = "build/slice/abstract/stb_slice_slow.lib", fast = "build/slice/abstract/stb_slice_fast.lib" }
+lib = { slow = "build/slice/abstract/stb_slice_slow.lib", typical = "build/slice/abstract/stb_slice_typical.lib", fast = "build/slice/abstract/stb_slice_fast.lib" }

@@ -22,6 +22,8 @@ package stb_model_pkg;
     bit      written;
     bit      drained;
     bit      dropped;
+    bit      optional;
+    bit      once_optional;
     int      entry;
   } store_t;
 
@@ -32,6 +34,12 @@ package stb_model_pkg;
     mask_t  mask;
     check_t check;
   } line_t;
+
+  // runs of stores that form one line
+  typedef struct {
+    int first;
+    int ends[$];
+  } match_t;
 
   typedef struct {
     int      slice;
@@ -55,12 +63,14 @@ package stb_model_pkg;
   // stores and fences in transfer order
   store_t stores[$];
   int     line_stores[addr_t][$];
+  int     line_skips[addr_t][$];
   int     epoch_stores[int];
   int     fence_seq[$];
   longint epoch_open_cycle[int];
   int     order_counter = 0;
   int     epoch = 0;
   int     epoch_at_reset = 0;
+  int     newest_line_epoch = -1;
 
   // counts since the last clear
   longint stores_counted = 0;
@@ -230,7 +240,7 @@ package stb_model_pkg;
     if (line_stores.first(addr)) begin
       do begin
         foreach (line_stores[addr][i]) begin
-          if (stores[line_stores[addr][i]].epoch == line_epoch) begin
+          if (stores[line_stores[addr][i]].epoch == line_epoch && !stores[line_stores[addr][i]].optional) begin
             return $sformatf("store %0d to line %h (slice %0d, bank %0d, mask %h, transferred in cycle %0d)",
                              stores[line_stores[addr][i]].seq, addr, slice_of(addr), bank_of(addr),
                              stores[line_stores[addr][i]].mask, stores[line_stores[addr][i]].cycle);
@@ -266,6 +276,8 @@ package stb_model_pkg;
     store.written = 1'b0;
     store.drained = 1'b0;
     store.dropped = in_reset;
+    store.optional = 1'b0;
+    store.once_optional = 1'b0;
     store.entry = -1;
     stores.push_back(store);
     if (trace_on && addr == trace_addr) begin
@@ -300,6 +312,7 @@ package stb_model_pkg;
       end while (line_stores.next(addr));
     end
     line_stores.delete();
+    line_skips.delete();
     epoch_stores.delete();
     for (int s = 0; s < SLICES; s++) awaiting[s].delete();
     corruption.delete();
@@ -341,29 +354,98 @@ package stb_model_pkg;
     poisoned = (word_error != '0);
   endfunction
 
-  // length of the run of pending stores that forms this line, 0 when none does
-  function automatic int match_line(line_t line);
+  // runs of pending stores that form this line
+  // A store that changes no byte of the run before it gives two runs with one result, so
+  // the line is matched from every start the previous line leaves open, and every end
+  // that matches is returned. The caller keeps the stores between the ends undecided.
+  function automatic match_t match_line(line_t line);
+    match_t match;
     int     ids[$];
+    int     run[$];
+    int     skips[$];
     data_t  merged;
     mask_t  mask;
     data_t  data;
     check_t check;
     bit     poisoned;
-    int     first_epoch;
-    if (!line_stores.exists(line.addr)) return 0;
+    int     run_epoch;
+    int     shortest;
+    match.first = -1;
+    match.ends = {};
+    shortest = NEVER;
+    if (!line_stores.exists(line.addr)) return match;
     ids = line_stores[line.addr];
-    if (ids.size() == 0) return 0;
-    first_epoch = stores[ids[0]].epoch;
-    for (int n = 1; n <= ids.size(); n++) begin
-      if (stores[ids[n - 1]].epoch != first_epoch) break;
-      merge_stores(ids, n, merged, mask);
-      if ((mask & ~line.mask) != '0) break;
-      if (mask == line.mask) begin
-        expected_line(line.addr, merged, mask, data, check, poisoned);
-        if (data == line.data) return n;
+    if (line_skips.exists(line.addr)) skips = line_skips[line.addr];
+    else skips = '{0};
+    foreach (skips[j]) begin
+      if (skips[j] >= ids.size()) continue;
+      run = ids[skips[j]:$];
+      run_epoch = stores[run[0]].epoch;
+      for (int n = 1; n <= run.size(); n++) begin
+        if (stores[run[n - 1]].epoch != run_epoch) break;
+        merge_stores(run, n, merged, mask);
+        if ((mask & ~line.mask) != '0) break;
+        if (mask == line.mask) begin
+          expected_line(line.addr, merged, mask, data, check, poisoned);
+          if (data == line.data) begin
+            if (skips[j] + n < shortest) begin
+              match.first = skips[j];
+              shortest = skips[j] + n;
+            end
+            match.ends.push_back(skips[j] + n);
+          end
+        end
       end
     end
-    return 0;
+    match.ends.sort();
+    return match;
+  endfunction
+
+  // drain a matched line's stores and keep the undecided ones optional
+  // An optional store is no longer counted as pending, because the line already written
+  // may hold it. It becomes pending again when a later line shows that it did not.
+  function automatic void take_line(addr_t addr, int last, int ends[$]);
+    int ids[$];
+    int id;
+    int longest;
+    int skips[$];
+    ids = line_stores[addr];
+    longest = ends[ends.size() - 1];
+    foreach (ids[n]) begin
+      id = ids[n];
+      if (n < longest) begin
+        if (!stores[id].optional) epoch_stores[stores[id].epoch]--;
+        stores[id].drained = 1'b1;
+        stores[id].optional = (n >= last);
+        if (n >= last) stores[id].once_optional = 1'b1;
+      end else if (stores[id].optional) begin
+        epoch_stores[stores[id].epoch]++;
+        stores[id].drained = 1'b0;
+        stores[id].optional = 1'b0;
+      end
+    end
+
+    // drop the settled stores and note where the next line may start
+    for (int n = 0; n < last; n++) void'(line_stores[addr].pop_front());
+    foreach (ends[i]) begin
+      if (i == 0 || ends[i] != ends[i - 1]) skips.push_back(ends[i] - last);
+    end
+    if (line_stores[addr].size() == 0) begin
+      line_stores.delete(addr);
+      line_skips.delete(addr);
+    end else if (skips.size() > 1) begin
+      line_skips[addr] = skips;
+    end else begin
+      line_skips.delete(addr);
+    end
+  endfunction
+
+  // true when a run holds a store that an earlier line left undecided
+  function automatic bit run_was_optional(int ids[$], int first, int last);
+    for (int n = first; n < last; n++) begin
+      if (stores[ids[n]].once_optional) return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   // first difference of an unmatched line, for the log
@@ -407,6 +489,7 @@ package stb_model_pkg;
     int    close_lower;
     int    close_bound;
     int    last_store;
+    int    head;
     mask_t mask;
     addr_t other;
     line_epoch = stores[ids[0]].epoch;
@@ -416,12 +499,17 @@ package stb_model_pkg;
     else close_lower = (fence_seq.size() > line_epoch) ? fence_seq[line_epoch] : NEVER;
     if (!line_stores.first(other)) return;
     do begin
-      if (other != line.addr && slice_of(other) == slice_of(line.addr) && line_stores[other].size() > 0) begin
-        if (stores[line_stores[other][0]].epoch == line_epoch && stores[line_stores[other][0]].seq < first_seq) begin
+      if (other != line.addr && slice_of(other) == slice_of(line.addr)) begin
+
+        // skip the stores that the other line's last write may already hold
+        head = 0;
+        while (head < line_stores[other].size() && stores[line_stores[other][head]].optional) head++;
+        if (head < line_stores[other].size() && stores[line_stores[other][head]].epoch == line_epoch
+            && stores[line_stores[other][head]].seq < first_seq) begin
           close_bound = (fence_seq.size() > line_epoch) ? fence_seq[line_epoch] : NEVER;
           last_store = -1;
           mask = '0;
-          foreach (line_stores[other][i]) begin
+          for (int i = head; i < line_stores[other].size(); i++) begin
             if (stores[line_stores[other][i]].epoch != line_epoch) break;
             last_store = stores[line_stores[other][i]].seq;
             mask |= stores[line_stores[other][i]].mask;
@@ -441,10 +529,12 @@ package stb_model_pkg;
 
   // lines seen at the L1 ports in one cycle
   function automatic void note_lines(line_t lines[$]);
-    int     count[$];
-    int     line_epoch[$];
+    match_t match[BANKS];
+    int     line_epoch[BANKS];
     int     ids[$];
+    int     run[$];
     int     oldest;
+    int     newest;
     data_t  merged;
     mask_t  mask;
     data_t  data;
@@ -453,21 +543,30 @@ package stb_model_pkg;
 
     // match every line before any is taken
     oldest = oldest_pending_epoch();
+    newest = newest_line_epoch;
     foreach (lines[i]) begin
       if (trace_on && lines[i].addr == trace_addr) begin
         $display("[cycle %0d] trace: line %h at bank %0d mask %h", cycle, lines[i].addr, lines[i].bank, lines[i].mask);
       end
-      count.push_back(0);
-      line_epoch.push_back(-1);
+      line_epoch[i] = -1;
       if (bank_of(lines[i].addr) != lines[i].bank) begin
         fail($sformatf("line %h written at bank %0d", lines[i].addr, lines[i].bank));
       end
-      count[i] = match_line(lines[i]);
-      if (count[i] == 0) begin
+      match[i] = match_line(lines[i]);
+      if (match[i].ends.size() == 0) begin
         fail($sformatf("bank %0d: %s", lines[i].bank, explain_line(lines[i])));
         continue;
       end
-      line_epoch[i] = stores[line_stores[lines[i].addr][0]].epoch;
+      ids = line_stores[lines[i].addr];
+      run = ids[match[i].first:match[i].ends[0] - 1];
+      line_epoch[i] = stores[run[0]].epoch;
+      if (trace_on && lines[i].addr == trace_addr) begin
+        $display("[cycle %0d] trace: line %h holds stores %0d to %0d%s%s", cycle, lines[i].addr,
+                 stores[run[0]].seq, stores[run[run.size() - 1]].seq,
+                 (match[i].first > 0) ? ", the stores before them went with the line before" : "",
+                 (match[i].ends.size() > 1) ? $sformatf(", and may hold up to store %0d",
+                                                  stores[ids[match[i].ends[match[i].ends.size() - 1] - 1]].seq) : "");
+      end
 
       // epochs drain in order
       if (line_epoch[i] > oldest) begin
@@ -475,18 +574,25 @@ package stb_model_pkg;
                        lines[i].bank, lines[i].addr, line_epoch[i], oldest, epoch_stores[oldest],
                        pending_in_epoch(oldest)));
       end
+
+      // a store left undecided was pending after all, so no later epoch may have passed it
+      if (run_was_optional(ids, match[i].first, match[i].ends[0]) && line_epoch[i] < newest) begin
+        fail($sformatf("bank %0d: line %h of epoch %0d written after a line of epoch %0d", lines[i].bank,
+                       lines[i].addr, line_epoch[i], newest));
+      end
       if (epoch_open_cycle.exists(line_epoch[i] + EPOCHS) && cycle > epoch_open_cycle[line_epoch[i] + EPOCHS] + 8) begin
         fail($sformatf("bank %0d: line %h of epoch %0d written after a fifth epoch was opened at cycle %0d",
                        lines[i].bank, lines[i].addr, line_epoch[i], epoch_open_cycle[line_epoch[i] + EPOCHS]));
       end
-      if (order_check) check_line_order(lines[i], line_stores[lines[i].addr], count[i]);
+      if (order_check) check_line_order(lines[i], run, run.size());
     end
 
     // take the matched stores
     foreach (lines[i]) begin
-      if (count[i] == 0) continue;
+      if (match[i].ends.size() == 0) continue;
       ids = line_stores[lines[i].addr];
-      merge_stores(ids, count[i], merged, mask);
+      run = ids[match[i].first:match[i].ends[0] - 1];
+      merge_stores(run, run.size(), merged, mask);
       expected_line(lines[i].addr, merged, mask, data, check, poisoned);
       if (check != lines[i].check) begin
         fail($sformatf("bank %0d: line %h check bits %h, model %h%s", lines[i].bank, lines[i].addr,
@@ -500,12 +606,8 @@ package stb_model_pkg;
         end
       end
       corruption.delete(lines[i].addr);
-      for (int n = 0; n < count[i]; n++) begin
-        stores[ids[n]].drained = 1'b1;
-        epoch_stores[stores[ids[n]].epoch]--;
-      end
-      for (int n = 0; n < count[i]; n++) void'(line_stores[lines[i].addr].pop_front());
-      if (line_stores[lines[i].addr].size() == 0) line_stores.delete(lines[i].addr);
+      take_line(lines[i].addr, match[i].ends[0], match[i].ends);
+      if (line_epoch[i] > newest_line_epoch) newest_line_epoch = line_epoch[i];
       lines_counted++;
       lines_total++;
     end

@@ -15,7 +15,7 @@ The design is not signed off. The RTL, the testbench, the constraints and the fl
 | specification, interface, review table | written (`doc/`) |
 | protocol models | both pass; each review fault gives a counterexample (`make model-faults`) |
 | RTL | complete at both levels, ENTRIES = 32 |
-| testbench | twelve runs; see `tb/pending` for what fails |
+| testbench | twelve runs, all passing; mutants and coverage not yet run in CI |
 | slice layout | routed at 833 ps with 0 router violations |
 | top layout | placed at 833 ps; the first global route overflows in the north band |
 | full sign-off | not run yet at either level |

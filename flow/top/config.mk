@@ -33,7 +33,7 @@ export SKIP_REPORT_METRICS = 1
 
 # floorplan: die from the slice outline
 export TOP_ASPECT        = 1.3
-export TOP_NORTH_BAND    = 100
+export TOP_NORTH_BAND   ?= 130
 export TOP_CHANNEL       = 8
 export TOP_SOUTH_MARGIN  = 5
 export TOP_SPINE_MIN     = 90
@@ -47,7 +47,10 @@ export TOP_RETIRE_CELLS  = ^u_retire_steer\.input
 export TOP_ARBITER_CELLS = ^u_(bank_arbiter|epoch_tracker)\.
 export TOP_BRIDGE_CELLS  = ^u_reg_bridge\.
 export TOP_BANK_CELLS    = ^g_bank\\?\[BANK\\?\]\.u_l1_output\.
-export TOP_BANK_DEPTH    = 17
+export TOP_BANK_DEPTH   ?= 17
+export TOP_ARBITER_WIDTH ?= 60
+export TOP_CROSSBAR_DEPTH ?= 0
+export TOP_SLICE_KEEPOUT ?= 10
 
 # power grid
 export PDN_TCL       = $(TOP_FLOW)/pdn.tcl
@@ -56,7 +59,13 @@ export TOP_BUMP_PITCH = 50
 export TOP_BUMP_PAD   = 16
 
 # placement
-export PLACE_DENSITY = 0.45
+export PLACE_DENSITY ?= 0.30
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT ?= 4
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT ?= 2
+# Let congested cells swell further than the default, to spread the crossbar
+# over the band.
+export GLOBAL_PLACEMENT_ARGS ?= -routability_target_rc_metric 0.85 -routability_max_inflation_ratio 5 \
+  -routability_inflation_ratio_coef 3
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_report.tcl
 export TOP_SCAN_CHAINS   = 24
@@ -70,6 +79,8 @@ export POST_CTS_TCL   = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # routing
+export FASTROUTE_TCL          = $(TOP_FLOW)/fastroute.tcl
+export TOP_UPPER_ADJUSTMENT ?= 0.25
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4

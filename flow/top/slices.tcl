@@ -60,3 +60,16 @@ foreach {x1 x2} [list 0 $west_x2 $east_x1 $east_x2] {
 if {$::floorplan(width) > $east_x2} {
   cut_rows_in $east_x2 0 $::floorplan(width) $::floorplan(band_y)
 }
+
+# Keep cells off a strip along the pin edge of each slice. Its pins stand on
+# nearly every M4 and M6 track there, and their wires need all layers of the
+# strip to turn into the spine.
+set keepout [expr {round($::env(TOP_SLICE_KEEPOUT) * $micron)}]
+if {$keepout > 0} {
+  foreach y1 [list $::floorplan(south_y) $::floorplan(north_y)] {
+    set y2 [expr {$y1 + $::floorplan(slice_height)}]
+    cut_rows_in $west_x2 $y1 [expr {$west_x2 + $keepout}] $y2
+    cut_rows_in [expr {$east_x1 - $keepout}] $y1 $east_x1 $y2
+  }
+  puts "Slice pin edges kept free of cells for $::env(TOP_SLICE_KEEPOUT) um"
+}

@@ -49,7 +49,6 @@ export TOP_BRIDGE_CELLS  = ^u_reg_bridge\.
 export TOP_BANK_CELLS    = ^g_bank\\?\[BANK\\?\]\.u_l1_output\.
 export TOP_BANK_DEPTH   ?= 17
 export TOP_ARBITER_WIDTH ?= 60
-export TOP_CROSSBAR_DEPTH ?= 0
 export TOP_SLICE_KEEPOUT ?= 10
 
 # power grid

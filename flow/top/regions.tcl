@@ -24,43 +24,6 @@ for {set bank 0} {$bank < 8} {incr bank} {
     [expr {($bank + 1) * $group - 1}] [expr {$height - 1}]] [string map [list BANK $bank] $::env(TOP_BANK_CELLS)]
 }
 
-# Registers of each bank, and with TOP_CROSSBAR_DEPTH above 0 the crossbar
-# gates that feed them, found by their fan-in up to the drain buses.
-proc bank_cone {block registers} {
-  set cone {}
-  set seen [dict create]
-  set frontier $registers
-  for {set level 0} {$level < 4 && [llength $frontier]} {incr level} {
-    set next {}
-    foreach inst $frontier {
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [llength [$net getITerms]] > 8} {
-          continue
-        }
-        foreach source [$net getITerms] {
-          if {![$source isOutputSignal]} {
-            continue
-          }
-          set driver [$source getInst]
-          set master [$driver getMaster]
-          if {[dict exists $seen [$driver getName]] || [$master isBlock] || [$master isSequential]} {
-            continue
-          }
-          dict set seen [$driver getName] 1
-          lappend cone $driver
-          lappend next $driver
-        }
-      }
-    }
-    set frontier $next
-  }
-  return $cone
-}
-
 foreach {name box pattern} $regions {
   set region [odb::dbRegion_create $block $name]
   lassign [lmap value $box {expr {round($value * $micron)}}] x1 y1 x2 y2
@@ -81,20 +44,3 @@ foreach {name box pattern} $regions {
   puts "Region $name: [llength $found] instances in $box"
 }
 
-# crossbar of each bank under its registers
-if {$::env(TOP_CROSSBAR_DEPTH) > 0} {
-  for {set bank 0} {$bank < 8} {incr bank} {
-    set registers [[$block findGroup bank$bank] getInsts]
-    set cone [bank_cone $block $registers]
-    set y2 [expr {$height - 2 - $::env(TOP_BANK_DEPTH)}]
-    set box [list [expr {$bank * $group + 1}] [expr {$y2 - $::env(TOP_CROSSBAR_DEPTH)}] [expr {($bank + 1) * $group - 1}] $y2]
-    set region [odb::dbRegion_create $block crossbar$bank]
-    lassign [lmap value $box {expr {round($value * $micron)}}] x1 y1 x2 y2
-    odb::dbBox_create $region $x1 $y1 $x2 $y2
-    set members [odb::dbGroup_create $region crossbar$bank]
-    foreach inst $cone {
-      $members addInst $inst
-    }
-    puts "Region crossbar$bank: [llength $cone] instances in $box"
-  }
-}

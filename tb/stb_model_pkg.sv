@@ -21,6 +21,7 @@ package stb_model_pkg;
     longint  cycle;
     bit      written;
     bit      drained;
+    longint  drain_cycle;
     bit      dropped;
     bit      optional;
     bit      once_optional;
@@ -89,6 +90,7 @@ package stb_model_pkg;
   // retire latency
   int     awaiting[SLICES][$];
   int     retire_latency_max = 0;
+  bit     maybe_merged[int];
   int     retire_latency_slice[SLICES];
   longint retire_latency_samples = 0;
   int     macro_of[string];
@@ -275,6 +277,7 @@ package stb_model_pkg;
     store.cycle = cycle;
     store.written = 1'b0;
     store.drained = 1'b0;
+    store.drain_cycle = -1;
     store.dropped = in_reset;
     store.optional = 1'b0;
     store.once_optional = 1'b0;
@@ -315,6 +318,7 @@ package stb_model_pkg;
     line_skips.delete();
     epoch_stores.delete();
     for (int s = 0; s < SLICES; s++) awaiting[s].delete();
+    maybe_merged.delete();
     corruption.delete();
     epoch_at_reset = epoch;
     first_error_valid = 1'b0;
@@ -415,6 +419,7 @@ package stb_model_pkg;
       id = ids[n];
       if (n < longest) begin
         if (!stores[id].optional) epoch_stores[stores[id].epoch]--;
+        if (!stores[id].drained) stores[id].drain_cycle = cycle;
         stores[id].drained = 1'b1;
         stores[id].optional = (n >= last);
         if (n >= last) stores[id].once_optional = 1'b1;
@@ -675,14 +680,25 @@ package stb_model_pkg;
     return -1;
   endfunction
 
+  // true when every byte of a store outside a mask is in a write with its value
+  function automatic bit bytes_in_write(int id, mask_t skip, bit covered[MASK_W], bit [7:0] value[MASK_W]);
+    for (int k = 0; k < MASK_W; k++) begin
+      if (stores[id].mask[k] && !skip[k] && (!covered[k] || value[k] != stores[id].data[8 * k +: 8])) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   // one array write of a slice, all its macros
   function automatic void note_array_write(int slice, realtime time_ns, array_write_t writes[$]);
     bit    covered[MASK_W];
     bit [7:0] value[MASK_W];
-    int    latest;
+    int    head;
+    int    partner;
     int    id;
     int    latency;
-    bit    direct;
+    bit    head_direct;
+    bit    partner_direct;
+    int    served[$];
     int    keep[$];
 
     // bytes written in this cycle
@@ -693,6 +709,7 @@ package stb_model_pkg;
                        writes[0].address, writes[i].address));
       end
       if (writes[i].mask[45]) fail($sformatf("slice %0d macro %0d: unused bit 45 written", slice, writes[i].macro));
+      if (writes[i].mask == '0) fail($sformatf("slice %0d macro %0d: written with an empty mask", slice, writes[i].macro));
       for (int j = 0; j < BYTES_PER_WORD; j++) begin
         if (writes[i].mask[9 * j +: 9] == '0) continue;
         if (writes[i].mask[9 * j +: 9] != 9'h1ff) begin
@@ -710,39 +727,80 @@ package stb_model_pkg;
       end
     end
 
-    // stores whose every byte is in this write
-    latest = -1;
-    foreach (awaiting[slice][i]) begin
-      id = awaiting[slice][i];
-      if (stores[id].time_ns >= time_ns) continue;
-      direct = 1'b1;
-      for (int k = 0; k < MASK_W; k++) begin
-        if (stores[id].mask[k] && (!covered[k] || value[k] != stores[id].data[8 * k +: 8])) begin
-          direct = 1'b0;
+    // A slice writes its stores in order, one lookup at a time, and a lookup holds one
+    // store or the two stores of one line that transferred together. Compare only the
+    // oldest waiting store and such a partner, because a one-byte store can match the
+    // bytes of another write by chance.
+    served = {};
+    while (served.size() == 0) begin
+      head = -1;
+      partner = -1;
+      foreach (awaiting[slice][i]) begin
+        id = awaiting[slice][i];
+        if (stores[id].time_ns >= time_ns) break;
+        if (head < 0) head = id;
+        else begin
+          if (stores[id].time_ns == stores[head].time_ns && stores[id].addr == stores[head].addr) partner = id;
           break;
         end
       end
-      if (direct && stores[id].seq > latest) latest = stores[id].seq;
+      if (head < 0) begin
+        if (macro_count[slice] == MACROS) fail($sformatf("slice %0d: array write to entry %0d with no store waiting", slice,
+                                                         writes[0].address));
+        break;
+      end
+
+      // a store with no bytes takes no write
+      if (stores[head].mask == '0) begin
+        awaiting[slice].delete(0);
+        continue;
+      end
+
+      head_direct = bytes_in_write(head, '0, covered, value);
+      partner_direct = (partner >= 0) && bytes_in_write(partner, '0, covered, value);
+
+      // The partner merged when its bytes are here and cannot all be the head's. When
+      // they can, keep it waiting and let the next write decide.
+      if (partner_direct && (!head_direct || (stores[partner].mask & ~stores[head].mask) != '0)) begin
+        if (!bytes_in_write(head, stores[partner].mask, covered, value) && macro_count[slice] == MACROS) begin
+          fail($sformatf("slice %0d: array write to entry %0d misses bytes of store %0d merged with store %0d", slice,
+                         writes[0].address, stores[head].seq, stores[partner].seq));
+        end
+        served = {head, partner};
+      end else if (head_direct) begin
+        served = {head};
+        if (partner_direct) maybe_merged[partner] = 1'b1;
+      end else if (maybe_merged.exists(head)) begin
+        maybe_merged.delete(head);
+        stores[head].written = 1'b1;
+        awaiting[slice].delete(0);
+      end else begin
+        if (macro_count[slice] == MACROS) begin
+          fail($sformatf("slice %0d: array write to entry %0d does not hold store %0d to line %h, the oldest waiting",
+                         slice, writes[0].address, stores[head].seq, stores[head].addr));
+        end
+        break;
+      end
     end
 
-    // an older waiting store was written with it or before it
+    // note the stores written and their latency
+    foreach (served[i]) begin
+      id = served[i];
+      if (maybe_merged.exists(id)) maybe_merged.delete(id);
+      stores[id].written = 1'b1;
+      stores[id].entry = writes[0].address;
+      latency = $rtoi((time_ns - stores[id].time_ns) / period_ns + 0.5);
+      retire_latency_samples++;
+      if (latency > retire_latency_max) retire_latency_max = latency;
+      if (latency > retire_latency_slice[slice]) retire_latency_slice[slice] = latency;
+      if (latency > 6) begin
+        fail($sformatf("slice %0d: store %0d to line %h reached the array after %0d cycles", slice,
+                       stores[id].seq, stores[id].addr, latency));
+      end
+    end
     keep = {};
     foreach (awaiting[slice][i]) begin
-      id = awaiting[slice][i];
-      if (stores[id].time_ns < time_ns && stores[id].seq <= latest) begin
-        stores[id].written = 1'b1;
-        stores[id].entry = writes[0].address;
-        latency = $rtoi((time_ns - stores[id].time_ns) / period_ns + 0.5);
-        retire_latency_samples++;
-        if (latency > retire_latency_max) retire_latency_max = latency;
-        if (latency > retire_latency_slice[slice]) retire_latency_slice[slice] = latency;
-        if (latency > 6) begin
-          fail($sformatf("slice %0d: store %0d to line %h reached the array after %0d cycles", slice,
-                         stores[id].seq, stores[id].addr, latency));
-        end
-      end else begin
-        keep.push_back(id);
-      end
+      if (!(awaiting[slice][i] inside {served})) keep.push_back(awaiting[slice][i]);
     end
     awaiting[slice] = keep;
   endfunction

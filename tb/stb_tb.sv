@@ -857,9 +857,38 @@ module stb_tb;
     longint      fences;
     longint      start;
     int          oldest;
+    int          ahead;
+    int          older_bank;
+    int          held_bank;
     power_on();
     learn_arrays();
     set_idle_close(1'b0);
+
+    // Hold the line of an epoch that was allocated last, so that its entry is the only
+    // one of the epoch left in the slice, and keep a younger epoch waiting behind it.
+    for (int s = 0; s < SLICES; s++) begin
+      phase($sformatf("slice %0d: the last line of an epoch waits in a high entry", s));
+      ahead = 11 + 4 * s;
+      older_bank = (2 * s + 1) % BANKS;
+      held_bank = (2 * s + 4) % BANKS;
+      u_l1.mode[older_bank] = READY_HOLD;
+      u_l1.mode[held_bank] = READY_HOLD;
+      u_driver.pair_percent = 100;
+      for (int n = 0; n < ahead; n++) u_driver.push_store(new_line(s, older_bank), random_data(), '1);
+      u_driver.push_store(new_line(s, held_bank), random_data(), '1);
+      u_driver.push_fence();
+      u_driver.push_store(new_line((s + 1) % SLICES, older_bank), random_data(), '1);
+      wait_cycles(40);
+      u_l1.mode[older_bank] = READY_ALWAYS;
+      wait_cycles(ahead + 40);
+      oldest = (retire_epoch() + 3) % EPOCHS;
+      u_reg.expect_value(REG_EPOCH, (32'h2 << 4) | (32'(retire_epoch()) << 2) | 32'(oldest), '1,
+                         $sformatf("EPOCH_STATUS with slice %0d holding the last line of epoch %0d", s, oldest));
+      u_reg.expect_value(REG_SLICE0 + 16'(4 * s), (32'h1 << (20 + oldest)) | (32'(retire_epoch()) << 16) | 32'h1, '1,
+                         $sformatf("SLICE_STATUS%0d with the last line of epoch %0d held", s, oldest));
+      u_l1.mode[held_bank] = READY_ALWAYS;
+      wait_drained(300, "last line of an epoch");
+    end
 
     phase("fences alone, with one store and with two stores");
     u_driver.pair_percent = 100;
@@ -981,7 +1010,6 @@ module stb_tb;
 
   task automatic test_full();
     int          accepted;
-    logic [31:0] data;
     longint      count_before;
     addr_t       open_line;
     power_on();
@@ -994,8 +1022,10 @@ module stb_tb;
       all_banks(READY_HOLD);
       fill_slice(s, s % 2, accepted);
       $display("  slice %0d took %0d lines before the ready fell", s, accepted);
-      u_reg.read(REG_SLICE0 + 16'(4 * s), data);
-      if (data[5:0] != 6'(accepted)) fail($sformatf("SLICE_STATUS%0d valid entries %0d, expected %0d", s, data[5:0], accepted));
+
+      // every entry closed and pending in the retire epoch
+      u_reg.expect_value(REG_SLICE0 + 16'(4 * s), (32'h1 << (20 + retire_epoch())) | (32'(retire_epoch()) << 16) | 32'(accepted),
+                         '1, $sformatf("SLICE_STATUS%0d with the slice full", s));
       all_banks(READY_ALWAYS);
       flush("full slice");
     end
@@ -1201,6 +1231,54 @@ module stb_tb;
     if (stores[id].drained) fail($sformatf("%s: line drained though it should stay open", what));
   endtask
 
+  // one open line per entry below the close threshold, in every slice
+  task automatic open_lines(output int first, output int last);
+    first = stores.size();
+    u_driver.pair_percent = 100;
+    for (int n = 0; n < ENTRIES - CREDIT_RESERVE - 1; n++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        u_driver.push_store(new_line(s, random_bank()), random_data(), (random_mask() & 64'h7fffffffffffffff) | 64'h1);
+      end
+    end
+    while (u_driver.queue.size() > 0) @(posedge clk);
+    @(posedge clk);
+    last = stores.size();
+  endtask
+
+  // every line of a range reaches the L1 inside a window after its store
+  task automatic expect_lines_between(input int first, input int last, input int earliest, input int latest,
+                                      input string what);
+    int     waited;
+    bit     all_drained;
+    longint latency;
+    longint shortest;
+    longint longest;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      all_drained = 1'b1;
+      for (int id = first; id < last; id++) if (!stores[id].drained) all_drained = 1'b0;
+    end while (!all_drained && waited < latest + 20);
+    shortest = NEVER;
+    longest = 0;
+    for (int id = first; id < last; id++) begin
+      if (!stores[id].drained) begin
+        fail($sformatf("%s: line %h (slice %0d) not drained %0d cycles after its store", what, stores[id].addr,
+                       slice_of(stores[id].addr), latest));
+        continue;
+      end
+      latency = stores[id].drain_cycle - stores[id].cycle;
+      if (latency < shortest) shortest = latency;
+      if (latency > longest) longest = latency;
+      if (latency < earliest || latency > latest) begin
+        fail($sformatf("%s: line %h (slice %0d) drained %0d cycles after its store, expected %0d to %0d", what,
+                       stores[id].addr, slice_of(stores[id].addr), latency, earliest, latest));
+      end
+    end
+    $display("  %s: %0d lines drained %0d to %0d cycles after their stores", what, last - first, shortest, longest);
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     logic [31:0] values[$];
@@ -1208,6 +1286,8 @@ module stb_tb;
     int          id;
     longint      saved_stores;
     longint      saved_lines;
+    int          first;
+    int          last;
     power_on();
 
     phase("reset values");
@@ -1329,6 +1409,32 @@ module stb_tb;
     while (u_driver.queue.size() > 0) @(posedge clk);
     expect_held(u_driver.last_transfer_id, 200, "idle close disabled");
     flush("idle close disabled");
+    u_reg.write(REG_TIMEOUT, TIMEOUT_RESET);
+
+    // An entry closes 16(T - 1) + 2 to 16T + 1 cycles after its lookup, which ends three
+    // edges after the transfer, and reaches the L1 eight or more edges after it closes.
+    phase("idle close of every entry below the close floor, each line timed");
+    u_reg.write(REG_THRESHOLD, 32'd0);
+    u_reg.write(REG_TIMEOUT, 32'd6);
+    set_idle_close(1'b1);
+    open_lines(first, last);
+    expect_lines_between(first, last, 3 + 16 * 5 + 2 + 8, 3 + 16 * 6 + 1 + 30, "idle timeout 6");
+
+    // run the tick counts to their top with idle close off, then close every line at once
+    phase("idle ticks saturate while idle close is off");
+    u_reg.write(REG_TIMEOUT, 32'd200);
+    u_reg.write(REG_CONTROL, 32'h2);
+    order_check = 1'b0;
+    open_lines(first, last);
+    wait_cycles(16 * 262);
+    for (int id = first; id < last; id++) begin
+      if (stores[id].drained) fail($sformatf("idle close off: line %h drained", stores[id].addr));
+    end
+    u_reg.write(REG_CONTROL, 32'h3);
+    expect_lines_between(first, last, 0, int'(cycle - stores[first].cycle) + 100, "saturated ticks");
+    flush("saturated ticks");
+    set_idle_close(1'b0);
+    u_reg.write(REG_THRESHOLD, THRESHOLD_RESET);
     u_reg.write(REG_TIMEOUT, TIMEOUT_RESET);
 
     phase("close threshold and its floor");

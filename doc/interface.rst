@@ -244,8 +244,7 @@ Bank ready
 ----------
 
 ``l1_bank{b}_ready`` high in cycle t allows the block one grant to bank b in
-cycle t. The granted line appears on the port in cycle t + 5, or t + 6 once
-the spare drain stage is used. The port never waits, so the bank must take
+cycle t. The granted line appears on the port in cycle t + 6. The port never waits, so the bank must take
 every write granted while its ready was high. The rule for the bank is:
 lower ready while you can still take six more writes. A bank that lowers its
 ready in cycle t then receives at most six writes, in cycles t to t + 5, and

@@ -241,18 +241,25 @@ Cycle 0 is the cycle in which the arbiter grants the line.
      - Parity check, zeroing of invalid bytes, SEC-DED generation and
        poisoning. Slice output register.
    * - 4
-     - Top, north band
-     - Spine and crossbar. The crossbar takes, for each bank, the slice
-       granted four cycles before. L1 output register under the bank's pins.
+     - Top, spine
+     - Spine register of each slice's drain bus, at the north end of the
+       spine.
    * - 5
+     - Top, north band
+     - Crossbar. It takes, for each bank, the slice granted five cycles
+       before. L1 output register under the bank's pins.
+   * - 6
      - Port
      - ``l1_bank{b}_valid`` is high with the line.
 
 The drain latency is counted from the edge that loads the grant register to
-the edge at which the L1 takes the write. It is 5, against a bound of 6. The
-spare cycle is kept for a register in the spine in case the placed design
-needs one. If it is added, it is added for all four slices, so that every
-slice has the same latency and each bank sees its lines in grant order.
+the edge at which the L1 takes the write. It is 6, the bound. The spine
+register takes the spare cycle of the architecture for all four slices, so
+that every slice has the same latency and each bank sees its lines in grant
+order. It was added once the first global route of the top showed the wire
+from a slice's drain pins through the crossbar to the far banks at 276 ps
+over the cycle (see the run record of the top's band). Its 2,724 flops are
+counted in the top's scan chains.
 
 Request and grant form a two-cycle loop. A slice builds its request in one
 cycle, and the arbiter sees it registered in the next. Each request carries
@@ -1151,9 +1158,9 @@ Margins
      - 6
      - none in the worst conflict
    * - Drain latency
-     - 5
      - 6
-     - 1 cycle
+     - 6
+     - none, the spine register takes the spare cycle
    * - Entries per slice
      - 32
      - floor 12

@@ -18,6 +18,7 @@ rtl/slice/stb_slice_secded.sv
 rtl/slice/stb_slice_write_stage.sv
 rtl/top/stb_bank_arbiter.sv
 rtl/top/stb_credit_counter.sv
+rtl/top/stb_drain_spine.sv
 rtl/top/stb_epoch_tracker.sv
 rtl/top/stb_l1_output.sv
 rtl/top/stb_reg_block.sv

@@ -21,9 +21,10 @@ module stb_bank_arbiter
   output logic [BANKS-1:0][SLICES-1:0]         crossbar_select
 );
 
-  // Grant register plus the cycles of the slice drain pipeline, so the select reaches the
-  // crossbar in the cycle in which the granted line leaves its slice.
-  localparam int HISTORY = 4;
+  // Grant register plus the cycles of the slice drain pipeline and the spine register,
+  // so the select reaches the crossbar in the cycle in which the granted line leaves the
+  // spine register.
+  localparam int HISTORY = 5;
 
   logic [SLICES-1:0]                          previous_valid;
   logic [SLICES-1:0][ENTRY_W-1:0]             previous_entry;

@@ -156,6 +156,11 @@ module stb_top
   logic [SLICES-1:0][DATA_W-1:0]       drain_data;
   logic [SLICES-1:0][MASK_W-1:0]       drain_mask;
   logic [SLICES-1:0][CHECK_W-1:0]      drain_check;
+  logic [SLICES-1:0]                   spine_valid;
+  logic [SLICES-1:0][ADDR_W-1:0]       spine_addr;
+  logic [SLICES-1:0][DATA_W-1:0]       spine_data;
+  logic [SLICES-1:0][MASK_W-1:0]       spine_mask;
+  logic [SLICES-1:0][CHECK_W-1:0]      spine_check;
   logic [SLICES-1:0][COUNT_W-1:0]      event_valid_count;
   logic [SLICES-1:0][COUNT_W-1:0]      event_open_count;
   logic [SLICES-1:0][1:0]              event_merge;
@@ -260,6 +265,25 @@ module stb_top
     .crossbar_select (crossbar_select)
   );
 
+  // spine register of each drain bus
+  for (genvar s = 0; s < SLICES; s++) begin : g_spine
+    stb_drain_spine u_drain_spine (
+      .clk         (clk),
+      .rst_n       (core_rst_n),
+      .scan_en     (scan_en),
+      .drain_valid (drain_valid[s]),
+      .drain_addr  (drain_addr[s]),
+      .drain_data  (drain_data[s]),
+      .drain_mask  (drain_mask[s]),
+      .drain_check (drain_check[s]),
+      .spine_valid (spine_valid[s]),
+      .spine_addr  (spine_addr[s]),
+      .spine_data  (spine_data[s]),
+      .spine_mask  (spine_mask[s]),
+      .spine_check (spine_check[s])
+    );
+  end
+
   // crossbar and L1 output registers
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     stb_l1_output u_l1_output (
@@ -268,11 +292,11 @@ module stb_top
       .scan_en     (scan_en),
       .slices_up   (slices_up),
       .select      (crossbar_select[b]),
-      .drain_valid (drain_valid),
-      .drain_addr  (drain_addr),
-      .drain_data  (drain_data),
-      .drain_mask  (drain_mask),
-      .drain_check (drain_check),
+      .drain_valid (spine_valid),
+      .drain_addr  (spine_addr),
+      .drain_data  (spine_data),
+      .drain_mask  (spine_mask),
+      .drain_check (spine_check),
       .l1_valid    (bank_valid[b]),
       .l1_addr     (bank_addr[b]),
       .l1_data     (bank_data[b]),

@@ -49,7 +49,8 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SLICE_FLOORPLAN_HOOKS = $(addprefix $(SLICE_FLOW)/,config.mk wire_rc.tcl floorplan.tcl scan_swap.tcl \
                         macro_place.tcl tapcell.tcl pdn.tcl pins.tcl)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-abstract slice-picture slice-run
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-macro-lib slice-abstract \
+        slice-picture slice-run
 
 # synthesis
 slice-synth:
@@ -92,6 +93,26 @@ slice-route: slice-grt
 	$(call run_stage,$(SLICE_STAMPS)/slice-route,$(SLICE_RESULTS)/5_1_grt.odb $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/report.tcl,\
 	  $(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	  $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_FLOW)/report.tcl RUN_LOG_NAME_STEM=5_report SLICE_STAGE=5_route)
+
+# The stock array Liberty carries placeholder clock energy, about 6.5 mW an array at
+# 1.2 GHz. Sign-off reads a copy without power, and adds the 1.2 mW that the plan takes
+# for each array.
+SLICE_MACRO_LIB = $(SLICE_BUILD)/views/fakeregfile_32x46.lib
+$(SLICE_MACRO_LIB): $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib $(SLICE_FLOW)/macro_lib.py
+	mkdir -p $(dir $@)
+	python3 $(SLICE_FLOW)/macro_lib.py $< $@
+
+slice-macro-lib: $(SLICE_MACRO_LIB)
+
+# final database, DEF and netlist with the report on extracted parasitics, then the
+# merged GDS, which is streamed from the final DEF
+slice-final: slice-route slice-macro-lib
+	$(call run_stage,$(SLICE_STAMPS)/slice-final,$(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc \
+	  $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/final_post.tcl,\
+	  $(SLICE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report \
+	    POST_FINAL_REPORT_TCL=$(SLICE_FLOW)/final_post.tcl && \
+	  $(SLICE_ORFS) do-gds && \
+	  grep -h "slice 6_final\|worst slack\|tns" $(SLICE_LOGS)/6_report.log)
 
 # DEF, LEF and one Liberty view a corner, each corner in a session of its own, from the
 # stage that SLICE_ABSTRACT_SOURCE names (3_place, 4_cts, 5_1_grt or 5_route)

@@ -105,12 +105,12 @@ top-check-floorplan-fails: $(TOP_BUILD)/place.done
 	@echo "check_floorplan rejects the spoiled settings, as expected"
 
 # global route of the placed top, ahead of the clock tree
-TOP_SETTING = $(shell sed -n 's/^export $(1) *= *//p' $(TOP_CONFIG))
+TOP_SETTING = $(shell sed -n 's/^export $(1) *?\?= *//p' $(TOP_CONFIG))
 .PHONY: top-early-route
 top-early-route: $(TOP_BUILD)/place.done
 	@mkdir -p $(TOP_BUILD)/early_route
 	LAYOUT_DB=$(TOP_RESULTS)/3_place.odb ROUTE_REPORTS=$(TOP_BUILD)/early_route \
 	  MIN_ROUTING_LAYER=$(call TOP_SETTING,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call TOP_SETTING,MAX_ROUTING_LAYER) \
-	  MIN_CLK_ROUTING_LAYER=$(call TOP_SETTING,MIN_CLK_ROUTING_LAYER) \
+	  MIN_CLK_ROUTING_LAYER=$(call TOP_SETTING,MIN_CLK_ROUTING_LAYER) TOP_UPPER_ADJUSTMENT=$(call TOP_SETTING,TOP_UPPER_ADJUSTMENT) \
 	  laypnr -threads 4 -exit flow/top/early_route.tcl > $(TOP_BUILD)/early_route/early_route.log 2>&1
 	@grep -E 'GRT-0(096|101|103)|Total|overflow' $(TOP_BUILD)/early_route/early_route.log | tail -20

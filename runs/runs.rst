@@ -155,11 +155,37 @@ before it whose inputs have changed, so one run can reach several stages.
      - 0
      - 33,377
      - 60.5%
+   * - 15:54
+     - Final report and GDS of the 10:05 route
+     - slice-final
+     - 6_final
+     - +30.5 est.
+     - 0
+     - +7.6 est.
+     - -
+     - 0
+     - 33,377
+     - 60.5%
+   * - 15:55
+     - First whole sign-off, see *Slice sign-off*
+     - signoff
+     - 6_final
+     - +36.4 est.
+     - 0
+     - +7.4 est.
+     - -
+     - 0
+     - 33,377
+     - 60.5%
 
 The 10:03 to 10:06 rows are one run of ``slice-abstract SLICE_ABSTRACT_SOURCE=5_route``,
 which also wrote the views that the top reads. Its floorplan was skipped as unchanged from
 a floorplan run at 09:29. Utilization is the LEF area of cells, taps and macros over the
 core. The slice has 2,933 taps (2,947 in the 08:37 run) and 13 macros in every row.
+
+The 15:54 row skipped every earlier stage as unchanged. The 15:55 row is
+``signoff run signoff/stb_slice.toml -j 4``, timed afresh at every corner from extracted
+parasitics, and its DRC count is that of the kit's deck.
 
 Two earlier trials are known only from the engineers' notes, because their logs were
 overwritten: the arrays in three columns of 5, 4 and 4 with the fullest column nearest the

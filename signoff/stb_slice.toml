@@ -17,6 +17,8 @@ sdc = ["constraints/stb_slice_shift.sdc"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["tb/stb_sram_record_pkg.sv", "tb/fakeregfile_32x46.sv"]
+# the stock timing without its placeholder power; each array is taken at 1.2 mW
+lib = { slow = "build/slice/views/fakeregfile_32x46.lib", typical = "build/slice/views/fakeregfile_32x46.lib", fast = "build/slice/views/fakeregfile_32x46.lib" }
 
 # port budgets of the slice, as shares of the period
 [[timing.port]]
@@ -43,3 +45,15 @@ input_pct = [0, 60]
 name = ["scan_en", "scan_mode", "scan_in*"]
 modes = ["func"]
 input_pct = [0, 50]
+
+# scan, swapped and stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops after the floorplan and are stitched into chains after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode serves only the reset synchronizers, and the slice has none"

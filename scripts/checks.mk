@@ -141,3 +141,189 @@ scan-shift-fault: $(SCAN)/stb_slice_chains.json $(CELLS_LVT) $(CELLS_SLVT)
 
 .PHONY: FORCE_SCAN
 FORCE_SCAN:
+
+# layout and timing checks
+ifeq ($(origin layout_script),undefined)
+include tools/flat.mk
+endif
+
+KIT            := $(FLOW_HOME)/platforms/asap7
+KIT_LEF        := $(KIT)/lef
+KIT_RULES      := $(KIT)/rcx_patterns.rules
+KIT_LIBERTY     = $(foreach flavor,LVT SLVT RVT,$(addprefix $(KIT)/lib/NLDM/asap7sc7p5t_,AO_$(flavor)_$(1)_nldm_211120.lib.gz \
+                  INVBUF_$(flavor)_$(1)_nldm_220122.lib.gz OA_$(flavor)_$(1)_nldm_211120.lib.gz \
+                  SEQ_$(flavor)_$(1)_nldm_220123.lib SIMPLE_$(flavor)_$(1)_nldm_211120.lib.gz)) \
+                  $(KIT)/lib/NLDM/fakeregfile_32x46.lib
+LIBERTY_slow   := $(call KIT_LIBERTY,SS)
+LIBERTY_fast   := $(call KIT_LIBERTY,FF)
+CELL_LEFS      := $(addprefix $(KIT_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+                  asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef)
+SLICE_VIEW_LEF   ?= build/slice/abstract/stb_slice.lef
+SLICE_VIEW_SLOW  ?= build/slice/abstract/stb_slice_slow.lib
+CHECK_SLICE_RESULTS := build/slice/results/asap7/stb_slice/base
+CHECK_TOP_RESULTS   := build/top/results/asap7/stb_top/base
+
+# Parasitics of a saved stage: estimated from the placement up to the tree, from the
+# global routes, and extracted once detailed routing has run.
+stage_parasitics = $(if $(filter 2_% 3_% 4_%,$(1)),placement,$(if $(filter 5_1_%,$(1)),global_routing,extracted))
+
+# Run a layout script with a time-out and keep its log: $(1) label, $(2) script, $(3) log.
+# The script's own lines and the tool's errors are shown.
+run_layout_check = echo "$(1): running, log in $(3)"; mkdir -p $(dir $(3)); \
+  status=0; timeout $(CHECK_TIMEOUT) $(call layout_script,$(2)) > $(3) 2>&1 || status=$$?; \
+  grep -E '^(PASS|FAIL|  |[a-z_]+: )|$(layout_errors)' $(3) || true; \
+  [ $$status -ne 124 ] || { echo "$(1): FAIL time-out after $(CHECK_TIMEOUT) s"; exit 1; }
+
+# Pass only on exit 0: $(1) label.
+end_layout_check = [ $$status -eq 0 ] || { echo "$(1): FAIL (exit $$status)"; exit 1; }; echo "$(1): PASS"
+
+# Pass only when the check fails with the given line: $(1) label, $(2) log, $(3) pattern.
+expect_check_fail = if [ $$status -eq 0 ] || ! grep -qE "$(3)" $(2); then \
+  echo "$(1): FAIL, the bad input was not caught (exit $$status)"; exit 1; fi; \
+  echo "$(1): PASS, the bad input fails as it must"
+
+.PHONY: slice-check-vt-layers top-check-vt-layers check-vt-layers-fault \
+        slice-check-clock top-check-clock check-clock-fault flat-views flat-timing flat-timing-fault
+
+# threshold voltage share and routed layers
+LAYERS            := $(CHECKS_BUILD)/layers
+LAYERS_SLICE_DEF  ?= $(CHECK_SLICE_RESULTS)/5_route.def
+LAYERS_TOP_STAGE  ?= 5_route
+LAYERS_TOP_DEF    ?= $(LAYERS)/stb_top_$(LAYERS_TOP_STAGE).def
+check_vt_layers    = python3 scripts/check_cells_layers.py --level $(1) --def $(2) $(addprefix --lef ,$(CELL_LEFS) $(3))
+
+slice-check-vt-layers:
+	@$(call check_vt_layers,slice,$(LAYERS_SLICE_DEF),$(KIT_LEF)/fakeregfile_32x46.lef)
+
+# The top's DEF is written from its database, since the flow keeps only the placed one.
+$(LAYERS)/stb_top_%.def: FORCE_LAYERS
+	@test -f $(CHECK_TOP_RESULTS)/$*.odb || { echo "top layers: $(CHECK_TOP_RESULTS)/$*.odb is missing"; exit 1; }
+	@mkdir -p $(LAYERS)
+	@if [ ! -f $@ ] || [ $(CHECK_TOP_RESULTS)/$*.odb -nt $@ ]; then \
+	  LAYOUT_DB=$(CHECK_TOP_RESULTS)/$*.odb LAYOUT_DEF=$@ $(call layout_script,scripts/write_def.tcl) > $@.log 2>&1 || \
+	    { tail -5 $@.log; echo "top layers: no DEF written from $(CHECK_TOP_RESULTS)/$*.odb"; rm -f $@; exit 1; }; \
+	  echo "top layers: $@ written from $(CHECK_TOP_RESULTS)/$*.odb"; fi
+
+top-check-vt-layers: $(LAYERS_TOP_DEF)
+	@$(call check_vt_layers,top,$(LAYERS_TOP_DEF),$(SLICE_VIEW_LEF))
+
+# Half the slice's LVT cells made SLVT, its M6 wires moved to M8, and the placed slice
+# with no routing: each must fail.
+check-vt-layers-fault:
+	@mkdir -p $(LAYERS)/fault
+	@python3 tests/cases/spoil_def.py slvt $(CHECK_SLICE_RESULTS)/3_place.def $(LAYERS)/fault/slvt.def
+	@python3 tests/cases/spoil_def.py m8 $(CHECK_SLICE_RESULTS)/5_route.def $(LAYERS)/fault/m8.def
+	@for case in slvt:$(LAYERS)/fault/slvt.def:'^FAIL slvt' m8:$(LAYERS)/fault/m8.def:'^FAIL power layers: [0-9]+ signal segments on M8' \
+	    unrouted:$(CHECK_SLICE_RESULTS)/3_place.def:'^FAIL layers: the NETS section holds no routing'; do \
+	  IFS=: read -r name def pattern <<< "$$case"; log=$(LAYERS)/fault/$$name.log; \
+	  status=0; $(call check_vt_layers,slice,$$def,$(KIT_LEF)/fakeregfile_32x46.lef) > $$log 2>&1 || status=$$?; \
+	  grep '^FAIL' $$log | sed 's/^/  /'; \
+	  $(call expect_check_fail,vt and layers fault $$name,$$log,$$pattern); \
+	done
+
+# clock tree insertion and skew at the slow corner
+CLOCK             := $(CHECKS_BUILD)/clock
+CLOCK_SLICE_STAGE ?= 5_route
+CLOCK_TOP_STAGE   ?= 5_route
+CLOCK_SKEW_MAX      ?=
+CLOCK_INSERTION_MAX ?=
+CLOCK_SLICE_SETUP := CLOCK_SDC=constraints/stb_slice_func.sdc CLOCK_NAMES=clk CLOCK_WIRE_RC=flow/slice/wire_rc.tcl
+CLOCK_TOP_SETUP   := CLOCK_SDC=constraints/stb_top_func.sdc CLOCK_NAMES="clk reg_clk" CLOCK_WIRE_RC=$(KIT)/setRC.tcl
+clock_check = PLATFORM_DIR=$(KIT) CLOCK_DB=$(2) CLOCK_PARASITICS=$(call stage_parasitics,$(basename $(notdir $(2)))) \
+  CLOCK_LIBS="$(LIBERTY_slow) $(3)" $(4) CLOCK_RULES=$(KIT_RULES) \
+  CLOCK_REPORT=$(CLOCK)/$(1).txt CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX)
+
+slice-check-clock:
+	@mkdir -p $(CLOCK)
+	@export $(call clock_check,slice_$(CLOCK_SLICE_STAGE),$(CHECK_SLICE_RESULTS)/$(CLOCK_SLICE_STAGE).odb,,$(CLOCK_SLICE_SETUP)); \
+	$(call run_layout_check,slice clock,scripts/check_clock_tree.tcl,$(CLOCK)/slice_$(CLOCK_SLICE_STAGE).log); \
+	$(call end_layout_check,slice clock)
+
+top-check-clock:
+	@mkdir -p $(CLOCK)
+	@export $(call clock_check,top_$(CLOCK_TOP_STAGE),$(CHECK_TOP_RESULTS)/$(CLOCK_TOP_STAGE).odb,$(SLICE_VIEW_SLOW),$(CLOCK_TOP_SETUP)); \
+	$(call run_layout_check,top clock,scripts/check_clock_tree.tcl,$(CLOCK)/top_$(CLOCK_TOP_STAGE).log); \
+	$(call end_layout_check,top clock)
+
+# The placed slice, before its tree, must fail.
+CLOCK_FAULT_LINE := ^FAIL clk tree: .* at most [0-9]+ on one net [(]clk;
+check-clock-fault:
+	@mkdir -p $(CLOCK)
+	@export $(call clock_check,fault_slice_3_place,$(CHECK_SLICE_RESULTS)/3_place.odb,,$(CLOCK_SLICE_SETUP)); \
+	$(call run_layout_check,clock fault,scripts/check_clock_tree.tcl,$(CLOCK)/fault_slice_3_place.log); \
+	$(call expect_check_fail,clock fault,$(CLOCK)/fault_slice_3_place.log,$(CLOCK_FAULT_LINE))
+
+# flat timing of the top with its four slices
+FLAT                 := build/flat
+FLAT_TOP_DB          ?= $(CHECK_TOP_RESULTS)/5_route.odb
+FLAT_SLICE_DB        ?= $(CHECK_SLICE_RESULTS)/5_route.odb
+FLAT_TOP_STAGE        = $(basename $(notdir $(FLAT_TOP_DB)))
+FLAT_SLICE_STAGE      = $(basename $(notdir $(FLAT_SLICE_DB)))
+FLAT_TOP_NETLIST     ?= $(FLAT)/views/stb_top_$(FLAT_TOP_STAGE).v
+FLAT_TOP_SPEF        ?= $(FLAT)/views/stb_top_$(FLAT_TOP_STAGE).spef
+FLAT_SLICE_NETLIST   ?= $(FLAT)/views/stb_slice_$(FLAT_SLICE_STAGE).v
+FLAT_SLICE_SPEF      ?= $(FLAT)/views/stb_slice_$(FLAT_SLICE_STAGE).spef
+FLAT_SLICES          ?= u_slice0 u_slice1 u_slice2 u_slice3
+FLAT_MODES           ?= func shift
+FLAT_CORNERS         ?= slow fast
+FLAT_UNANNOTATED_MAX ?= 10
+FLAT_PATHS           ?= 10
+
+# netlist and parasitics of a saved stage: $(1) database, $(2) netlist, $(3) SPEF, $(4) libraries, $(5) wire values
+write_views = mkdir -p $(dir $(2)); \
+  LAYOUT_DB=$(1) LAYOUT_NETLIST=$(2) LAYOUT_SPEF=$(3) LAYOUT_PARASITICS=$(call stage_parasitics,$(basename $(notdir $(1)))) \
+  LAYOUT_LIBS="$(4)" LAYOUT_RULES=$(KIT_RULES) LAYOUT_WIRE_RC=$(5) PLATFORM_DIR=$(KIT) \
+  $(call layout_script,scripts/write_layout_views.tcl) > $(basename $(3)).log 2>&1 || \
+  { grep -E 'write_layout_views|$(layout_errors)' $(basename $(3)).log; rm -f $(2) $(3); exit 1; }; \
+  grep 'write_layout_views: ' $(basename $(3)).log
+
+$(FLAT)/views/stb_top_%.v $(FLAT)/views/stb_top_%.spef: $(CHECK_TOP_RESULTS)/%.odb
+	@$(call write_views,$<,$(FLAT)/views/stb_top_$*.v,$(FLAT)/views/stb_top_$*.spef,$(LIBERTY_slow) $(SLICE_VIEW_SLOW),$(KIT)/setRC.tcl)
+
+$(FLAT)/views/stb_slice_%.v $(FLAT)/views/stb_slice_%.spef: $(CHECK_SLICE_RESULTS)/%.odb
+	@$(call write_views,$<,$(FLAT)/views/stb_slice_$*.v,$(FLAT)/views/stb_slice_$*.spef,$(LIBERTY_slow),flow/slice/wire_rc.tcl)
+
+flat-views: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF)
+
+# One session a mode and corner: $(1) mode, $(2) corner, $(3) folder. Variables after
+# the call replace these inputs, as the fault cases do.
+flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(LIBERTY_$(2))" FLAT_SDC=constraints/stb_top_$(1).sdc \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+  FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_SLICES="$(FLAT_SLICES)" FLAT_REPORTS=$(3) \
+  FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) FLAT_PATHS=$(FLAT_PATHS)
+
+# Every session runs, and the target fails at the end if any did.
+flat-timing: flat-views
+	@echo "flat timing: top $(FLAT_TOP_NETLIST) with $(FLAT_TOP_SPEF), slices $(FLAT_SLICE_NETLIST) with $(FLAT_SLICE_SPEF)"
+	@failed=""; rm -f $(FLAT)/summary.txt; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  case $$corner in slow) libs="$(LIBERTY_slow)";; fast) libs="$(LIBERTY_fast)";; \
+	    *) echo "flat timing: FAIL, no libraries for corner $$corner"; exit 1;; esac; \
+	  export $(call flat_session,$$mode,$$corner,$(FLAT)/$${mode}_$$corner) FLAT_LIBS="$$libs"; \
+	  $(call run_layout_check,flat timing $$mode $$corner,scripts/flat_timing.tcl,$(FLAT)/$${mode}_$$corner.log); \
+	  cat $(FLAT)/$${mode}_$$corner/summary.txt >> $(FLAT)/summary.txt 2>/dev/null || true; \
+	  [ $$status -eq 0 ] || failed="$$failed $$mode/$$corner"; \
+	done; done; \
+	echo "flat timing: summary in $(FLAT)/summary.txt, crossing tables in $(FLAT)/*/crossings.txt"; \
+	[ -z "$$failed" ] || { echo "flat timing: FAIL in$$failed"; exit 1; }; echo "flat timing: PASS"
+
+# A missing file, the slice's parasitics with every second net left out, and a core clock cut to
+# 400 ps: each must fail in its own way.
+flat-timing-fault: flat-views
+	@mkdir -p $(FLAT)/fault
+	@awk '/^\*D_NET/ {count++; skip = count % 2} !skip {print} /^\*END/ {skip = 0}' $(FLAT_SLICE_SPEF) \
+	  > $(FLAT)/fault/stb_slice_half_nets.spef
+	@sed 's/^create_clock -name clk -period 833 /create_clock -name clk -period 400 /' constraints/stb_top_func.sdc \
+	  > $(FLAT)/fault/stb_top_func_400.sdc
+	@grep -q 'period 400 ' $(FLAT)/fault/stb_top_func_400.sdc || { echo "flat timing fault: the clock was not changed"; exit 1; }
+	@for case in missing:FLAT_TOP_SPEF=$(FLAT)/fault/absent.spef:'^FAIL read: .*absent.spef is missing' \
+	    unannotated:FLAT_SLICE_SPEF=$(FLAT)/fault/stb_slice_half_nets.spef:'^FAIL parasitics: [0-9]+ loaded drivers' \
+	    slack:FLAT_SDC=$(FLAT)/fault/stb_top_func_400.sdc:'^FAIL setup: worst -'; do \
+	  IFS=: read -r name input pattern <<< "$$case"; \
+	  export $(call flat_session,func,slow,$(FLAT)/fault/$$name) "$$input"; \
+	  $(call run_layout_check,flat timing fault $$name,scripts/flat_timing.tcl,$(FLAT)/fault/$$name.log); \
+	  $(call expect_check_fail,flat timing fault $$name,$(FLAT)/fault/$$name.log,$$pattern); \
+	done
+
+.PHONY: FORCE_LAYERS
+FORCE_LAYERS:

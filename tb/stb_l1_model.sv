@@ -47,6 +47,12 @@ module stb_l1_model
 
   arrival_t arrivals[$];
   longint   pulse_edge[BANKS];
+
+  // The outputs are judged only once the first reset has reached the output
+  // registers, through the two-flop reset synchronizer, because a netlist starts
+  // from random register values.
+  localparam int RESET_EDGES = 3;
+  int       reset_edges = 0;
   int       drain_latency_max = 0;
 
   initial begin
@@ -83,8 +89,11 @@ module stb_l1_model
       if (mode[b] == READY_PULSE && ready[b] === 1'b1) pulse_edge[b] = cycle;
     end
 
+    // count the edges of the first reset
+    if (rst_n === 1'b0 && reset_edges < RESET_EDGES) reset_edges++;
+
     // collect the writes of this edge
-    for (int b = 0; b < BANKS; b++) begin
+    for (int b = 0; b < BANKS && reset_edges >= RESET_EDGES; b++) begin
       if ($isunknown(valid[b])) begin
         if (rst_n === 1'b1 && cycle > 50) fail($sformatf("l1_bank%0d_valid is unknown", b));
         continue;

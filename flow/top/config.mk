@@ -20,7 +20,10 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SLICE_LIB_SLOW)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST)
 export ADDITIONAL_LEFS = $(SLICE_LEF)
 export ADDITIONAL_LIBS = $(SLICE_LIB_SLOW)
-export GDS_ALLOW_EMPTY = stb_slice
+# The slice's GDS is merged into the top's; its arrays have no layout.
+export SLICE_GDS ?= $(TOP_ROOT)/build/slice/results/asap7/stb_slice/base/6_final.gds
+export ADDITIONAL_GDS  = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # constraints
 export SDC_FILE      = $(TOP_ROOT)/constraints/stb_top_func.sdc
@@ -89,3 +92,6 @@ export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_report.tcl
 export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW)/layer_rc.tcl
+# Bound the detailed router while the global route still overflows, so that the
+# run ends and its violations can be read.
+export DETAILED_ROUTE_END_ITERATION = 12

@@ -17,16 +17,18 @@ define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# M7 straps in pairs on the two tracks between reserved ones, which are the
-# first two of the grid. Straps of one wire width keep the tracks beside them
-# usable, since a wider strap needs more spacing than a track leaves.
+# M7 straps in pairs on the two tracks between reserved ones. Straps of one
+# wire width keep the tracks beside them usable, since a wider strap needs more
+# spacing than a track leaves. The first pair stands half a pitch in from the
+# west edge, because the via stacks of a pair at the edge shut in the M6 pins
+# there.
 set m7 [$tech findLayer M7]
 set tracks [[$block findTrackGrid $m7] getGridX]
 set strap [$m7 getWidth]
 set pair [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
 add_pdn_stripe -grid top -layer M7 -width [expr {$strap / double($micron)}] \
   -spacing [expr {($pair - $strap) / double($micron)}] -pitch [expr {48 * $pair / double($micron)}] \
-  -offset [expr {[lindex $tracks 0] / double($micron)}] -starts_with POWER
+  -offset [expr {[lindex $tracks 16] / double($micron)}] -starts_with POWER
 
 # M8 and M9 mesh, with the M9 straps under the bumps of their rail
 set bump_pitch $::env(TOP_BUMP_PITCH)

@@ -2,6 +2,8 @@
 
 TOP_BUILD   := build/top
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/stb_top/base
+TOP_REPORTS := $(TOP_BUILD)/reports/asap7/stb_top/base
+TOP_LOGS    := $(TOP_BUILD)/logs/asap7/stb_top/base
 TOP_CONFIG  := flow/top/config.mk
 TOP_SDC     := constraints/stb_top_func.sdc
 TOP_RTL     := rtl/common/stb_pkg.sv rtl/common/stb_clock_gate.sv rtl/common/stb_reset_sync.sv \
@@ -10,6 +12,7 @@ TOP_RTL     := rtl/common/stb_pkg.sv rtl/common/stb_clock_gate.sv rtl/common/stb
 SLICE_LEF      ?= build/slice/abstract/stb_slice.lef
 SLICE_LIB_SLOW ?= build/slice/abstract/stb_slice_slow.lib
 SLICE_LIB_FAST ?= build/slice/abstract/stb_slice_fast.lib
+SLICE_GDS      ?= build/slice/results/asap7/stb_slice/base/6_final.gds
 
 # The platform sets its own list over the design's, so the full list goes on
 # the command line. DFFHQx4 has no scan twin, and RVT is read for the ICG alone.
@@ -19,7 +22,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_BUILD)) \
   OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=4 PNR_SEED=1 \
   SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB_SLOW=$(abspath $(SLICE_LIB_SLOW)) \
-  SLICE_LIB_FAST=$(abspath $(SLICE_LIB_FAST)) DONT_USE_CELLS="$(TOP_DONT_USE)"
+  SLICE_LIB_FAST=$(abspath $(SLICE_LIB_FAST)) SLICE_GDS=$(abspath $(SLICE_GDS)) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 TOP_FLOORPLAN_HOOKS := $(addprefix flow/top/,geometry.tcl floorplan.tcl post_floorplan.tcl slices.tcl \
                        reserve_m7.tcl pins.tcl scan_swap.tcl regions.tcl pdn.tcl bumps.tcl fastroute.tcl)
@@ -41,9 +44,10 @@ $(eval $(call top_digest,place,$(TOP_BUILD)/floorplan.digest flow/top/scan_stitc
   flow/top/stage_report.tcl scripts/write_def.tcl,,$(TOP_BUILD)/floorplan.done))
 $(eval $(call top_digest,cts,$(TOP_BUILD)/place.digest flow/top/post_cts.tcl flow/top/cts_report.tcl,,$(TOP_BUILD)/place.done))
 $(eval $(call top_digest,grt,$(TOP_BUILD)/cts.digest flow/top/grt_report.tcl,,$(TOP_BUILD)/cts.done))
-$(eval $(call top_digest,route,$(TOP_BUILD)/grt.digest flow/top/layer_rc.tcl,,$(TOP_BUILD)/grt.done))
+$(eval $(call top_digest,route,$(TOP_BUILD)/grt.digest flow/top/route_report.tcl flow/top/stage_report.tcl,,$(TOP_BUILD)/grt.done))
+$(eval $(call top_digest,final,$(TOP_BUILD)/route.digest flow/top/layer_rc.tcl $(SLICE_GDS),,$(TOP_BUILD)/route.done))
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route FORCE
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final FORCE
 FORCE:
 
 top-synth: $(TOP_BUILD)/synth/stb_top.v
@@ -82,6 +86,15 @@ $(TOP_BUILD)/grt.done: $(TOP_BUILD)/grt.digest | $(TOP_BUILD)/cts.done
 top-route: $(TOP_BUILD)/route.done
 $(TOP_BUILD)/route.done: $(TOP_BUILD)/route.digest | $(TOP_BUILD)/grt.done
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/top/route_report.tcl) RUN_LOG_NAME_STEM=5_report
+	@cat $(TOP_REPORTS)/route_wns.rpt
+	@touch $@
+
+# final report, and the GDS with the slice's merged in
+top-final: $(TOP_BUILD)/final.done
+$(TOP_BUILD)/final.done: $(TOP_BUILD)/final.digest | $(TOP_BUILD)/route.done
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(TOP_ORFS) do-gds
 	@touch $@
 
 # floorplan and scan check of the placed top

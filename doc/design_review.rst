@@ -101,17 +101,22 @@ Findings
        against about 3,390 usable tracks in 80 um before the band's own
        cells take M2.
      - Medium
-     - The band starts at 100 um, and the spine is widened to keep the
-       aspect at 1.3.
+     - The band started at 100 um, and the spine was widened to keep the
+       aspect at 1.3. The first global routes overflowed by 75,000 tracks or
+       more, so the band is now 130 um, with padded cells and strips free of
+       cells along the slices' pin edges.
      - First global route of the top, with its congestion map and overflow
-       recorded in runs/ before the outline is frozen.
+       recorded in runs/ before the outline is frozen (run record of the
+       top's band). The global route still overflows.
    * - Adding the spare drain register after placement brings 2,724 flops to
        the top's chains, which then exceed 600 flops or need more chains
        after the ports are fixed. It also moves the drain latency from 5 to
        6 for an L1 that sized its ready for 5.
      - Medium
      - T counts the spare stage's flops from the first synthesis, and the
-       bank lowers its ready while it can still take six writes.
+       bank lowers its ready while it can still take six writes. The spine
+       register is now in (drain latency 6), and the top's 24 chains hold
+       its flops within 600 each.
      - Scan check of flops per chain at the first synthesis. Latency run with
        an L1 model that lowers ready with six writes in flight.
    * - A reset of one domain changed live logic of the other domain

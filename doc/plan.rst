@@ -876,11 +876,19 @@ the spine takes what the slices leave of it.
    * - Quantity
      - Derivation
    * - Height
-     - 5.184 + 2 x 92.340 + 8.076 + 100.140 = 298.080 um
+     - 5.184 + 2 x 92.340 + 8.076 + 130.110 = 328.050 um
    * - Width
-     - 1.3 x 298.080 = 387.504 um
+     - 1.3 x 328.050 = 426.492 um
    * - Spine
-     - 387.504 - 2 x 122.688 = 142.128 um, at least 95 um needed
+     - 426.492 - 2 x 122.688 = 181.116 um, at least 95 um needed
+
+The band was first 100 um. The global routes of the first placements
+overflowed by 75,000 to 91,000 tracks, in the band over the spine, where the
+crossbar gathers, and along the pin edges of the slices. With a 130 um band,
+a 10 um strip free of cells along each pin edge and padded cells, the early
+global route fell to 33,567 tracks. A 160 um band placed 123 ps short on the
+bank ready paths, because the ready pins then lie farther from the arbiter.
+The run record of the top's band gives every variant.
 
 Coordinates are in um from the south-west corner of the die.
 
@@ -895,11 +903,14 @@ Coordinates are in um from the south-west corner of the die.
      - x 0 to 122.688
      - Slice outline
    * - Spine
-     - x 122.688 to 264.816 (142.128 wide)
+     - x 122.688 to 303.804 (181.116 wide)
      - Aspect 1.3 once the slices and band are fixed
    * - East slices
-     - x 264.816 to 387.504
+     - x 303.804 to 426.492
      - Slice outline
+   * - Pin edge strips
+     - 10 um of the spine beside each slice, no cells
+     - Pin escape of the slice pins
    * - South margin
      - y 0 to 5.184
      - Edge clearance of 5 um on the M4 track grid, because the retire pins lie
@@ -914,10 +925,10 @@ Coordinates are in um from the south-west corner of the die.
      - y 105.600 to 197.940
      - Slice outline
    * - North band
-     - y 197.940 to 298.080 (100.140 high)
-     - East-west wires, see below
+     - y 197.940 to 328.050 (130.110 high)
+     - East-west wires and the crossbar, see above
    * - Die
-     - 387.504 x 298.080
+     - 426.492 x 328.050
      - Aspect 1.300
 
 ``u_slice0`` is south-west, ``u_slice1`` north-west, ``u_slice2`` south-east
@@ -959,12 +970,14 @@ half of M2 and M3 where the region also holds cells, and two thirds of M7.
      - 4,810
      - 59%
 
-The band is 100 um because 80 um would not hold the wires once the band's
-own cells take M2. At 90% use the spine needs 95 um, and the aspect gives it
-142 um, which leaves room for the steering and issue logic in its lower
-part. These counts are crossings of region boundaries. The first global
-route of the top still overflows inside the regions, above all on M2 and M4,
-so the counts are not confirmed by routing yet.
+These counts are crossings of region boundaries, and they do not bind. The
+crossbar over the spine sends about 2,700 bank outputs to each side and reads
+the four drain buses across its whole width, so the horizontal demand inside
+it is about twice what crosses the spine boundary. Packed at the placement
+density, it filled about 70 um of the band's height, and the global route
+overflowed there at every band height tried. The 130 um band with padded cells
+lets it spread, and the global route of the top still overflows (see the run
+record of the top's band), so the counts are not confirmed by routing.
 
 Pins
 ----
@@ -1066,14 +1079,15 @@ write path and the hold buffers of the column behind.
 Clocking
 ========
 
-``clk`` enters at the south center and runs up a trunk in the middle of the
-spine. Taps at y = 60 and y = 178 feed the clock pins of the south and north
-slices through branches of 68.5 um to each side, so the east and west slice
-of a pair see the same wire. The top's own tree is balanced to the slices'
-insertion delay taken from the slice abstract, so the difference between
-the two taps is absorbed by the tree. Inside the slice the macro clock pins
-hang on the register tree, next to the registers that drive and capture
-them. Clock gating uses ICG cells through the clock-gate wrapper.
+``clk`` enters at the south center. The plan is a trunk up the middle of
+the spine with taps level with the clock pins of the south and north slices
+(y = 51.3 and y = 151.7), each feeding the east and west slice of its pair
+through equal branches of 90.6 um. The layout as built uses the tree builder
+of the flow for the whole top, slices included, with the top's own registers
+balanced to the slices' clock pins by the builder. The trunk is not built yet.
+Inside the slice the macro clock pins hang on the register tree, next to the
+registers that drive and capture them. Clock gating uses ICG cells through
+the clock-gate wrapper.
 
 ``reg_clk`` enters on the west edge and has a small tree of its own in the
 west end of the band, for about 60 flops. In scan shift both clocks run at
@@ -1173,10 +1187,10 @@ Margins
      - 435 and 511
      - 600
      - 15%
-   * - North band tracks
-     - 86%
-     - 90%
-     - 4 points
+   * - North band
+     - 130 um
+     - global route without overflow
+     - not met, see the run record of the top's band
    * - Spine tracks
      - 62%
      - 90%

@@ -12,14 +12,19 @@ include tools/slice.mk
 include tools/top.mk
 include tools/equiv.mk
 include scripts/checks.mk
+include tools/handoff.mk
 
-.PHONY: slice-check-floorplan route-check route-check-fault help lock function mutants model model-faults docs layout early check-floorplan ci signoff
+.PHONY: slice-check-floorplan route-check top-route-check route-check-fault help lock function \
+        mutants model model-faults docs layout early check-floorplan ci ci-layout signoff
 
 help:
 	@echo "make ci          the checks that run on every landing"
-	@echo "make function    sign-off's design and bench checks at both levels"
-	@echo "make layout      both levels synthesized and placed"
+	@echo "make function    sign-off's design, bench, coverage and mutant checks at both levels"
+	@echo "make layout      both levels synthesized, placed and routed"
 	@echo "make early       sign-off's early checks on the placed levels"
+	@echo "make signoff     both levels to GDS, the whole sign-off of each and flat timing (outside CI)"
+	@echo "make flat-timing flat timing of the top with its four slices, every mode and corner"
+	@echo "make handoff     the block's hand-off views in build/handoff, from both final layouts"
 	@echo "make model       the protocol models (outside CI)"
 	@echo "make docs        the documents, read by docutils"
 
@@ -27,10 +32,11 @@ help:
 lock:
 	signoff lock
 
-# design and bench at both levels
+# design, bench, coverage and mutants at both levels
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 function:
-	signoff run signoff/stb_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/top-function
-	signoff run signoff/stb_slice.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/slice-function
+	signoff run signoff/stb_top.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/top-function
+	signoff run signoff/stb_slice.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/slice-function
 
 # mutants at both levels
 mutants:
@@ -50,12 +56,15 @@ docs:
 	  case $$file in *.rst) rst2html --halt=warning $$file > /dev/null || exit 1; echo "docs: $$file read";; esac; \
 	done
 
-# the slice routed, the top placed on the routed slice's views
-layout: slice-route slice-abstract top-place
+# both levels routed, the top on the routed slice's views
+layout: slice-route slice-abstract top-route
 
-# router violations and slack of the routed slice, unless listed in signoff/pending
+# router violations and slack of each routed level, unless listed in signoff/pending
 route-check: slice-route
 	python3 scripts/check_stage.py slice $(SLICE_LOGS)/5_report.log $(SLICE_REPORTS)/5_route_drc.rpt signoff/pending
+
+top-route-check: top-route
+	python3 scripts/check_stage.py top $(TOP_REPORTS)/route_wns.rpt $(TOP_REPORTS)/5_route_drc.rpt signoff/pending
 
 # the check must fail on a report with negative slack
 route-check-fault:
@@ -76,5 +85,25 @@ early: layout
 	signoff run signoff/stb_slice.toml --early $(SLICE_RESULTS)/3_place.def -j $(SIGNOFF_CORES) --out build/ci/slice-early
 	signoff run signoff/stb_top.toml --early $(TOP_RESULTS)/3_place.def -j $(SIGNOFF_CORES) --out build/ci/top-early
 
-ci: lock docs function layout route-check route-check-fault slice-check-floorplan top-check-floorplan top-check-floorplan-fails early slice-equiv top-equiv equiv-fault four-state four-state-fault scan-shift scan-shift-fault
+# The function checks take about 25 minutes and share nothing with the layout, so
+# they run beside it and are judged at the end.
+ci: lock docs
+	@mkdir -p build/ci
+	@( $(MAKE) --no-print-directory function > build/ci/function.log 2>&1; echo $$? > build/ci/function.status ) & \
+	status=0; $(MAKE) --no-print-directory ci-layout || status=$$?; wait; \
+	echo "ci: function checks, log in build/ci/function.log"; grep -E '^(PASS|FAIL|SIGNOFF)' build/ci/function.log; \
+	[ "$$(cat build/ci/function.status)" = 0 ] || { echo "ci: FAIL in the function checks"; exit 1; }; \
+	[ $$status -eq 0 ] || { echo "ci: FAIL in the layout checks"; exit 1; }
 	@echo "ci: done"
+
+ci-layout: layout route-check route-check-fault top-route-check slice-check-floorplan top-check-floorplan \
+  top-check-floorplan-fails early slice-equiv top-equiv equiv-fault four-state four-state-fault scan-shift \
+  scan-shift-fault slice-check-vt-layers top-check-vt-layers check-vt-layers-fault slice-check-clock \
+  top-check-clock check-clock-fault flat-timing-fault
+
+# Everything from a clean checkout to GDS at both levels, the whole sign-off of each,
+# one after the other, and flat timing. Its failures are the next work.
+signoff: slice-final top-final
+	signoff run signoff/stb_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/stb_slice
+	signoff run signoff/stb_top.toml -j $(SIGNOFF_CORES) --out build/signoff/stb_top
+	$(MAKE) --no-print-directory flat-timing

@@ -2,7 +2,7 @@
 Sabalpalm-STB Integration Notes
 ===============================
 
-Sabalpalm-STB is delivered as one hard block, ``stb_top``, of 433 x 333 um
+Sabalpalm-STB is delivered as one hard block, ``stb_top``, of 426.492 x 328.050 um
 in ASAP7, which contains four placed copies of the hardened slice
 ``stb_slice`` and 52 SRAM macros. It runs at 1.2 GHz on ``clk``, with a
 register port on its own 250 MHz clock. These notes give what you need to
@@ -12,43 +12,71 @@ place and connect the block in the core. Port behaviour is given in
 Hand-off views
 ==============
 
-``make handoff`` builds every view from a clean checkout and writes it to
-``build/handoff/``. The slice views are there as well, for flat timing and
-for reviews of the slice alone.
+``make handoff`` writes every view to ``build/handoff/``. It reads the final
+databases of both levels and builds them first when they are missing, so you
+can run it from a clean checkout. The slice views are there as well, for flat
+timing and for reviews of the slice alone. ``MANIFEST.txt`` lists each view
+with its size in bytes and its SHA-256 digest.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 36 40
+   :widths: 22 34 44
 
    * - View
      - Files
      - Contents
    * - Layout
      - ``stb_top.gds``
-     - Merged GDS of the block, slices and macros included.
+     - GDS of the block with the slice GDS merged in. The 52 arrays
+       (``fakeregfile_32x46``) are empty cells in it, because their abstract
+       model has no layout, so you must merge the memory's own layout in
+       their place.
    * - Abstract
-     - ``stb_top.lef``, ``stb_slice.lef``
-     - Outline, pins, obstructions on M1 to M7, and the supply pins.
+     - ``stb_top.lef``
+     - Outline, signal pins, and the VDD and VSS pins as the 16 um bump pads
+       on M9. The obstructions cover the whole block on M1 to M6, M8 and M9,
+       and on M7 every track except the free ones (see "Routing over the
+       block").
+   * - 
+     - ``stb_slice.lef``
+     - Outline, signal pins on M4 and M6, supply pins on M6, and
+       obstructions over the whole slice on M1 to M6.
    * - Timing
      - ``stb_top_slow.lib``, ``stb_top_fast.lib``, and the same for
        ``stb_slice``
      - Liberty at the slow corner (SS, 0.63 V, 100 C) for setup and the fast
-       corner (FF) for hold.
+       corner (FF) for hold, in functional mode.
    * - Netlist
      - ``stb_top.v``, ``stb_slice.v``
-     - Routed netlists, with ``stb_top`` instantiating ``stb_slice`` four
-       times.
+     - Final netlists, with ``stb_top`` instantiating ``stb_slice`` four
+       times. Tap, fill and decap cells are left out.
    * - Parasitics
      - ``stb_top.spef``, ``stb_slice.spef``
-     - Extracted from the routed layouts.
+     - Extracted from the final layouts with the kit's extraction rules. The
+       top's file holds the top's nets, and you read the slice's once for
+       each of ``u_slice0`` to ``u_slice3``.
    * - Constraints
      - ``stb_top_func.sdc``, ``stb_top_shift.sdc``, ``stb_slice_func.sdc``,
        ``stb_slice_shift.sdc``
      - One set per mode. The slice files carry its port budgets.
 
+Each timing model is written in a session of its own, with only its corner
+loaded, from the functional SDC without its ``set_driving_cell`` line. A
+driving cell on the clock port would otherwise be counted into every arc. The
+clock insertion of the block is inside the arcs. The models leave out the
+exceptions that the SDC gives with ``-to`` or ``-through``, which are the
+bounds between ``clk`` and ``reg_clk`` and the false paths of the scan ports,
+so these paths can read tighter than in the SDC. Time the crossings and the
+shift mode from the netlists, SPEF and SDC files.
+
+The SDC files take their port budgets from the mean clock arrival with the
+procedures of the sign-off tool (``source /opt/signoff/sdc.tcl``). You must have
+that file or give the budgets another way.
+
 Every figure in these views that depends on the SRAM macros rests on their
-abstract model, which has a single typical Liberty view. Treat such figures
-as estimates.
+abstract model, which has a single typical Liberty view. This includes both
+levels' Liberty arcs through the arrays and the macro power below. Treat such
+figures as estimates.
 
 Clocks and resets
 =================
@@ -84,27 +112,36 @@ Pins
 ====
 
 All signal pins lie on the north, south and west edges, and the east edge
-has none.
+has none. The positions below are the pin centers, in um from the south-west
+corner of the block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 58 30
+   :widths: 12 62 26
 
    * - Edge
      - Pins and order
      - Layers
    * - North
-     - ``l1_bank0`` to ``l1_bank7`` from west to east, 682 pins per bank in
-       about 54 um each. The ready pin of each bank is at the end of its
-       group nearest the center of the edge.
-     - M5 and the free M7 tracks
+     - ``l1_bank0`` to ``l1_bank7`` from west to east over the whole edge
+       (x 0.549 to 425.964), 682 pins per bank in a group about 52 um wide
+       on a pitch of 53.3 um. In banks 0 to 3 the order from the west is
+       data, check, mask, addr, valid and ready, and in banks 4 to 7 it is
+       the reverse, so the ready pin of each bank is at the end of its group
+       nearest the center of the edge.
+     - M3 and M5
    * - South
-     - Within the middle 137 um (x 148 to 285): ``retire0``, then the fence
-       pins, ``clk`` and ``rst_n`` at the center, then ``retire1``.
-     - M5 and the free M7 tracks
+     - Within the spine between the slices (x 124.749 to 301.740):
+       ``retire0`` (data, mask, addr, valid, ready), ``clk`` (x 212.748) and
+       ``rst_n`` at the center, ``fence_valid``, ``fence_ready``, then
+       ``retire1`` (ready, valid, addr, mask, data).
+     - M3 and M5
    * - West
-     - Within the north 100 um (y 233 to 333): the register port with
-       ``reg_clk`` and ``reg_rst_n``, and the scan ports.
+     - Within the north band (y 200.172 to 325.788), from the south:
+       ``scan_en``, ``scan_mode``, ``scan_in[0]`` to ``scan_in[87]``, the
+       ``scan_out`` bus, ``reg_rst_n``, ``reg_clk``, ``reg_req``,
+       ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack`` and
+       ``reg_rdata``.
      - M4 and M6
 
 Place the block so that the L1 banks lie to its north in the same order, and
@@ -114,12 +151,16 @@ cycle), so keep the wire from each bank to its ready pin short.
 Routing over the block
 ======================
 
-The block routes signals on M1 to M7. Every third M7 track is kept free over
-the whole block for core buses that cross it. With the M7 tracks at
-x = 0.016 + 0.064n um from the west edge of the block, the free tracks are
-those with n a multiple of 3. The block has no other wire on them, and you
-may route over the block on those tracks only. M8 and M9 are power layers of
-the block and carry no signals.
+The block routes its signals on M2 to M7, and the slices inside it on M2 to
+M6. Every third M7 track is kept free over the whole block for core buses that
+cross it from north to south. With the M7 tracks at x = 0.016 + 0.064n um from
+the west edge of the block, the free tracks are those with n a multiple of 3,
+which gives 2222 tracks 0.192 um apart. The block's router has no track there,
+so no wire of the block runs on them. The M7 power straps stand on the
+block's own tracks in VDD and VSS pairs, the first at x = 1.616 and 1.680 um
+and then every 3.072 um. You may route over the block on the free tracks
+only, and ``stb_top.lef`` leaves exactly those open on M7. M8 and M9 are
+power layers of the block and carry no signals.
 
 Power
 =====
@@ -169,5 +210,6 @@ Sign-off status
 ===============
 
 Sign-off is in progress. Until it passes at both levels, each open check is
-listed with its figure and cause in ``signoff/pending``, and the views in
-``build/handoff/`` come from the best routed database.
+listed with its figure and cause in ``signoff/pending``. The views in
+``build/handoff/`` come from the final databases as they stand, so check the
+list before you take a figure from them.

@@ -317,7 +317,57 @@ cells include port buffers and repeaters.
      - -
      - 60,027
 
-The first synthesis has no log of its own left, and its figures are those of the top
-engineer's count. The stand-in row comes from the floorplan log of 08:40 and the same
+The first synthesis has no log of its own left, and its figures are those of the count
+made at the time. The stand-in row comes from the floorplan log of 08:40 and the same
 count. The synthesis was run again at 10:09 (31,174 cells, 9,087 registers, estimate met with 6 ps to spare). The
-top was being placed again at 11:42, and no detailed route of the top has run yet.
+top was being placed again at 11:42.
+
+The runs below were made later on the same day from the floorplan of the run record of
+the top's band: a 130 um band, cell-free strips along the slices' pin edges and padded
+cells, with the global route repaired incrementally from run 8 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 16 10 9 10 8 8 12 5 11
+
+   * - Time
+     - Run
+     - Target
+     - Stage
+     - Setup
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+   * - 16:45
+     - Run 7, band 130 um
+     - top-grt
+     - 5_1_grt
+     - -276.4 est.
+     - -63,636.2
+     - -42.6 est.
+     - 44,035
+     - -
+     - 62,440
+   * - 17:08
+     - Run 8, spine register
+     - top-grt
+     - 5_1_grt
+     - -150.0 est.
+     - -61,030.8
+     - +0.9 est.
+     - 61,430
+     - -
+     - -
+   * - 18:37
+     - Run 9, M7 straps off the west edge
+     - top-grt
+     - 5_1_grt
+     - -293.4 est.
+     - -159,391.6
+     - -105.2 est.
+     - 59,472
+     - -
+     - 74,752
+

@@ -81,7 +81,7 @@ slice-check-floorplan: slice-place
 	  openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl
 
 # constraints and taps on the placed levels
-early: layout
+early: layout slice-macro-lib
 	signoff run signoff/stb_slice.toml --early $(SLICE_RESULTS)/3_place.def -j $(SIGNOFF_CORES) --out build/ci/slice-early
 	signoff run signoff/stb_top.toml --early $(TOP_RESULTS)/3_place.def -j $(SIGNOFF_CORES) --out build/ci/top-early
 

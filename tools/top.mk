@@ -93,8 +93,9 @@ $(TOP_BUILD)/route.done: $(TOP_BUILD)/route.digest | $(TOP_BUILD)/grt.done
 # final report, and the GDS with the slice's merged in
 top-final: $(TOP_BUILD)/final.done
 $(TOP_BUILD)/final.done: $(TOP_BUILD)/final.digest | $(TOP_BUILD)/route.done
-	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
 	$(TOP_ORFS) do-gds
+	$(TOP_ORFS) do-6_report
 	@touch $@
 
 # floorplan and scan check of the placed top

@@ -136,22 +136,42 @@ inserted, with ``scan_en`` held at 0. ``scan_mode`` is unread in the slice, beca
 serves only reset synchronizers and the slice has none. The RTL proof leaves 55 of 23,018
 points, all in the drain check bits, to 20,000 random cycles.
 
-Open items
-----------
+Whole run after the fixes
+-------------------------
 
-``signoff/pending`` lists the three checks that still fail:
+The whole sign-off was run again at 18:31 with ``--record``, after the L1 model of the
+testbench had learnt to judge writes only once the first reset has reached the output
+registers (gate-level runs start from random register values), and after the mutant
+runs had been made stricter. It passed every check, and its figures were written to
+``runs/signoff.csv``.
 
-- gatesim fails from the seed1 and all-ones starts, with 3 errors at cycle 0 in every
-  test and on both netlists. The L1 model counts a bank write at the first edge, before
-  the synchronous reset of ``l1_valid`` has acted. Seeds 2 and 3 pass.
-- mutants catches 25 of 30 (at least 85%). The five survivors lie in entry control, the
-  age matrix and one array write enable.
-- record has no row for the slice. It is written with ``--record`` once the slice passes.
+::
 
-Sign-off stops with an error while both ``tb/pending`` and ``signoff/pending`` exist, and
-``tb/pending`` is empty, so you must remove it before the next whole run. The timing run
-above was made with the pending list set aside, which changes no check.
+   PASS  gatesim      24 of 24 items passed, 2284 s
+   PASS  drc          3 of 3 items passed, 2291 s
+   PASS  mutants      2 of 2 items passed, 2417 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS stb_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-The whole sign-off was not repeated after the fixes, so the verdict of the configuration
-as it stands rests on the three group runs above. DRC ran on 36 of the 130 windows of the
-die. No hold was missed, so no ECO stage was needed.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30
+
+   * - Figure
+     - Value
+   * - Setup slack, func, SS
+     - +36.4 ps (est.)
+   * - Hold slack, FF
+     - +7.4 ps (est.)
+   * - Power
+     - 26.8 mW (est.)
+   * - Static drop
+     - VDD 0.37%, VSS 0.31%
+   * - Wire length
+     - 305,646 um
+   * - Cells at synthesis
+     - 27,368
+
+DRC ran on 36 of the 130 windows of the die, as the command draws them, and 27,134
+markers in 11 rules that stock blocks also break were not judged. No hold was missed, so
+no ECO stage was needed.

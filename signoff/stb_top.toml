@@ -23,3 +23,10 @@ name = "stb_slice"
 lef = "build/slice/abstract/stb_slice.lef"
 gds = "build/slice/results/asap7/stb_slice/base/6_final.gds"
 lib = { slow = "build/slice/abstract/stb_slice_slow.lib", typical = "build/slice/abstract/stb_slice_typical.lib", fast = "build/slice/abstract/stb_slice_fast.lib" }
+
+# scan, swapped and stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops after the floorplan and are stitched into chains after placement"

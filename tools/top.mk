@@ -40,7 +40,8 @@ endef
 $(eval $(call top_digest,synth,$(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl $(SLICE_LIB_SLOW),$(TOP_DONT_USE)))
 $(eval $(call top_digest,floorplan,$(TOP_BUILD)/synth/stb_top.v $(TOP_SDC) $(TOP_CONFIG) $(TOP_FLOORPLAN_HOOKS) \
   tools/top.mk $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST),$(TOP_DONT_USE),$(TOP_BUILD)/synth/stb_top.v))
-$(eval $(call top_digest,place,$(TOP_BUILD)/floorplan.digest flow/top/scan_stitch.tcl flow/top/place_report.tcl \
+$(eval $(call top_digest,place,$(TOP_BUILD)/floorplan.digest flow/top/post_global_place.tcl flow/top/lane_taps.tcl \
+  flow/top/scan_stitch.tcl flow/top/place_report.tcl \
   flow/top/stage_report.tcl scripts/write_def.tcl,,$(TOP_BUILD)/floorplan.done))
 $(eval $(call top_digest,cts,$(TOP_BUILD)/place.digest flow/top/post_cts.tcl flow/top/cts_report.tcl,,$(TOP_BUILD)/place.done))
 $(eval $(call top_digest,grt,$(TOP_BUILD)/cts.digest flow/top/grt_report.tcl,,$(TOP_BUILD)/cts.done))
@@ -90,12 +91,21 @@ $(TOP_BUILD)/route.done: $(TOP_BUILD)/route.digest | $(TOP_BUILD)/grt.done
 	@cat $(TOP_REPORTS)/route_wns.rpt
 	@touch $@
 
-# final report, and the GDS with the slice's merged in
+# Final report, and the GDS with the slice's merged in. The report writes 6_final.odb
+# and .def before it extracts, and the extraction refuses a layout with shorts
+# (RCX-0577). The GDS is then still written from that database, and the target fails.
 top-final: $(TOP_BUILD)/final.done
 $(TOP_BUILD)/final.done: $(TOP_BUILD)/final.digest | $(TOP_BUILD)/route.done
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
-	$(TOP_ORFS) do-gds
-	$(TOP_ORFS) do-6_report
+	@rm -f $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
+	@status=0; $(TOP_ORFS) do-6_report || status=$$?; \
+	[ -s $(TOP_RESULTS)/6_final.odb ] && [ -s $(TOP_RESULTS)/6_final.def ] || \
+	  { echo "top-final: FAIL, the final report wrote no 6_final.odb and .def"; exit 1; }; \
+	$(TOP_ORFS) do-gds || exit 1; \
+	if [ $$status -ne 0 ]; then \
+	  grep -h 'RCX-0577' $(TOP_LOGS)/6_report.log || true; \
+	  echo "top-final: FAIL in the final report; the GDS was written from 6_final.odb"; exit 1; \
+	fi
 	@touch $@
 
 # floorplan and scan check of the placed top

@@ -979,6 +979,15 @@ overflowed there at every band height tried. The 130 um band with padded cells
 lets it spread, and the global route of the top still overflows (see the run
 record of the top's band), so the counts are not confirmed by routing.
 
+The spine's own count hides where its wires run. Each lookup lane reaches the
+same pin of all four slices, and its shortest tree runs along the slice edge
+from the south slice's pins to the north slice's, so about 1,240 lane wires on
+each side share the first 20 um of the spine with the south slice's drain bus.
+A third of the global route's overflow lay there. Buffers that carry each lane
+into the spine at its pin's height moved that overflow away, but the detailed
+route then ended worse, with its violations at the north slices' corners where
+the band meets the spine (see the run record of the bump pins and lane taps).
+
 Pins
 ----
 
@@ -1100,8 +1109,10 @@ The slice has M1 and M2 rails on its rows, M5 straps that also reach the M4
 supply straps of the macros, and M6 straps, which are its supply pins. The
 top has M7 straps off the reserved tracks down to the slices' M6 pins and to
 its own rails, and an M8 and M9 mesh above. The chip's bumps feed the mesh,
-VDD and VSS each on a 50 um pitch, which gives about 50 of each over the die.
-The analysis models each bump as a 16 um pad on an M9 strap.
+VDD and VSS each on a 50 um pitch, which gives 63 VDD and 48 VSS bumps on
+the die as built. The analysis models each bump as a 16 um pad centred on an
+M9 strap of its rail, and the block's supply pin at a bump is the part of the
+pad that lies on the 4 um strap, so that every pin has metal under it.
 
 The static drop limit of 3% of the supply is split between the levels,
 because their drops add. The top takes 2.0%, from the bumps to the slice

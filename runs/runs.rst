@@ -370,4 +370,28 @@ cells, with the global route repaired incrementally from run 8 on.
      - 59,472
      - -
      - 74,752
+   * - 21:35
+     - Run 10, bump pins on their straps
+     - top-route
+     - 5_route
+     - -53.0 est.
+     - -629.8
+     - -31.0 est.
+     - 59,472
+     - 418
+     - 74,752
+   * - 21:40
+     - Run 11, lookup lane taps (scratch folder, not kept)
+     - top-route
+     - 5_route
+     - -
+     - -
+     - -
+     - 45,780
+     - 444
+     - 76,587
 
+Run 10 drew each bump's supply pin on its strap, which removed the 111 "port not drawn"
+violations of run 9 and changed nothing else. Run 11 gave every slice's lookup lane pin a
+buffer of its own inside the spine; its detailed route stopped on unrouted nets, so it
+has no routed slack. Both are described in the run record of the bump pins and lane taps.

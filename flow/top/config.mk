@@ -68,7 +68,16 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT ?= 2
 # over the band.
 export GLOBAL_PLACEMENT_ARGS ?= -routability_target_rc_metric 0.85 -routability_max_inflation_ratio 5 \
   -routability_inflation_ratio_coef 3
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
+# A buffer for each slice's lookup lane pin, 20 to 60 um into the spine. It took
+# a third of the global route's overflow away from the slice edges, and the
+# detailed route then ended with more violations and open nets (see the run
+# record of the lane taps), so it is off.
+export TOP_LANE_TAPS     ?= 0
+export TOP_LANE_PINS      = ^lookup
+export TOP_LANE_TAP_NEAR ?= 20
+export TOP_LANE_TAP_FAR  ?= 60
+export TOP_LANE_TAP_CELL  = BUFx4f_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_report.tcl
 export TOP_SCAN_CHAINS   = 24
 export TOP_SCAN_FIRST    = 64

@@ -308,8 +308,11 @@ flat-timing: flat-views
 	[ -z "$$failed" ] || { echo "flat timing: FAIL in$$failed"; exit 1; }; echo "flat timing: PASS"
 
 # A missing file, the slice's parasitics with every second net left out, and a core clock cut to
-# 400 ps: each must fail in its own way.
-flat-timing-fault: flat-views
+# 400 ps: each must fail in its own way. The cases read the top at global route, whose
+# parasitics can always be estimated; the routed top is extracted only once it has no shorts.
+FLAT_FAULT_TOP_NETLIST := $(FLAT)/views/stb_top_5_1_grt.v
+FLAT_FAULT_TOP_SPEF    := $(FLAT)/views/stb_top_5_1_grt.spef
+flat-timing-fault: $(FLAT_FAULT_TOP_NETLIST) $(FLAT_FAULT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF)
 	@mkdir -p $(FLAT)/fault
 	@awk '/^\*D_NET/ {count++; skip = count % 2} !skip {print} /^\*END/ {skip = 0}' $(FLAT_SLICE_SPEF) \
 	  > $(FLAT)/fault/stb_slice_half_nets.spef
@@ -320,7 +323,8 @@ flat-timing-fault: flat-views
 	    unannotated:FLAT_SLICE_SPEF=$(FLAT)/fault/stb_slice_half_nets.spef:'^FAIL parasitics: [0-9]+ loaded drivers' \
 	    slack:FLAT_SDC=$(FLAT)/fault/stb_top_func_400.sdc:'^FAIL setup: worst -'; do \
 	  IFS=: read -r name input pattern <<< "$$case"; \
-	  export $(call flat_session,func,slow,$(FLAT)/fault/$$name) "$$input"; \
+	  export $(call flat_session,func,slow,$(FLAT)/fault/$$name) FLAT_TOP_NETLIST=$(FLAT_FAULT_TOP_NETLIST) \
+	    FLAT_TOP_SPEF=$(FLAT_FAULT_TOP_SPEF) "$$input"; \
 	  $(call run_layout_check,flat timing fault $$name,scripts/flat_timing.tcl,$(FLAT)/fault/$$name.log); \
 	  $(call expect_check_fail,flat timing fault $$name,$(FLAT)/fault/$$name.log,$$pattern); \
 	done

@@ -255,7 +255,7 @@ check-clock-fault:
 
 # flat timing of the top with its four slices
 FLAT                 := build/flat
-FLAT_TOP_DB          ?= $(CHECK_TOP_RESULTS)/5_route.odb
+FLAT_TOP_DB          ?= $(CHECK_TOP_RESULTS)/6_final.def
 FLAT_SLICE_DB        ?= $(CHECK_SLICE_RESULTS)/5_route.odb
 FLAT_TOP_STAGE        = $(basename $(notdir $(FLAT_TOP_DB)))
 FLAT_SLICE_STAGE      = $(basename $(notdir $(FLAT_SLICE_DB)))
@@ -276,6 +276,14 @@ write_views = mkdir -p $(dir $(2)); \
   $(call layout_script,scripts/write_layout_views.tcl) > $(basename $(3)).log 2>&1 || \
   { grep -E 'write_layout_views|$(layout_errors)' $(basename $(3)).log; rm -f $(2) $(3); exit 1; }; \
   grep 'write_layout_views: ' $(basename $(3)).log
+
+# The routed top is extracted by OpenROAD from its final DEF, because the layout tool
+# refuses to extract a layout with shorts (RCX-0577) and the top still has some. Its
+# parasitics at the shorts are those of the wires as drawn.
+$(FLAT)/views/stb_top_6_final.v $(FLAT)/views/stb_top_6_final.spef: LAYOUT_TOOL = openroad
+$(FLAT)/views/stb_top_6_final.v $(FLAT)/views/stb_top_6_final.spef: export LAYOUT_LEFS = $(CELL_LEFS) $(SLICE_VIEW_LEF)
+$(FLAT)/views/stb_top_6_final.v $(FLAT)/views/stb_top_6_final.spef: $(CHECK_TOP_RESULTS)/6_final.def
+	@$(call write_views,$<,$(FLAT)/views/stb_top_6_final.v,$(FLAT)/views/stb_top_6_final.spef,$(LIBERTY_slow) $(SLICE_VIEW_SLOW),$(KIT)/setRC.tcl)
 
 $(FLAT)/views/stb_top_%.v $(FLAT)/views/stb_top_%.spef: $(CHECK_TOP_RESULTS)/%.odb
 	@$(call write_views,$<,$(FLAT)/views/stb_top_$*.v,$(FLAT)/views/stb_top_$*.spef,$(LIBERTY_slow) $(SLICE_VIEW_SLOW),$(KIT)/setRC.tcl)

@@ -21,7 +21,23 @@ if {![file readable $database]} {
   puts "write_layout_views: FAIL, $database is missing"
   exit 1
 }
-read_db $database
+# A database is read as it is, and a DEF with the LEFs that LAYOUT_LEFS names.
+if {[file extension $database] eq ".def"} {
+  if {![info exists ::env(LAYOUT_LEFS)] || [llength $::env(LAYOUT_LEFS)] == 0} {
+    puts "write_layout_views: FAIL, $database is a DEF and LAYOUT_LEFS is not set"
+    exit 1
+  }
+  foreach lef $::env(LAYOUT_LEFS) {
+    if {![file readable $lef]} {
+      puts "write_layout_views: FAIL, $lef is missing"
+      exit 1
+    }
+    read_lef $lef
+  }
+  read_def $database
+} else {
+  read_db $database
+}
 puts "write_layout_views: $database read"
 
 # Leave out the taps, fill and decaps. They have no Liberty view, so the timer would
@@ -40,6 +56,9 @@ puts "write_layout_views: netlist $::env(LAYOUT_NETLIST)"
 
 # extract from the routed metal, or estimate from the placement or the global routes
 if {$parasitics eq "extracted"} {
+  if {[file extension $database] eq ".def"} {
+    define_process_corner -ext_model_index 0 X
+  }
   extract_parasitics -ext_model_file $::env(LAYOUT_RULES)
   write_spef $::env(LAYOUT_SPEF)
 } else {

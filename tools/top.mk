@@ -45,7 +45,8 @@ $(eval $(call top_digest,place,$(TOP_BUILD)/floorplan.digest flow/top/post_globa
   flow/top/stage_report.tcl scripts/write_def.tcl,,$(TOP_BUILD)/floorplan.done))
 $(eval $(call top_digest,cts,$(TOP_BUILD)/place.digest flow/top/post_cts.tcl flow/top/cts_report.tcl,,$(TOP_BUILD)/place.done))
 $(eval $(call top_digest,grt,$(TOP_BUILD)/cts.digest flow/top/grt_report.tcl,,$(TOP_BUILD)/cts.done))
-$(eval $(call top_digest,route,$(TOP_BUILD)/grt.digest flow/top/route_report.tcl flow/top/stage_report.tcl,,$(TOP_BUILD)/grt.done))
+$(eval $(call top_digest,route,$(TOP_BUILD)/grt.digest flow/top/route_again.tcl flow/top/route_report.tcl \
+  flow/top/stage_report.tcl,,$(TOP_BUILD)/grt.done))
 $(eval $(call top_digest,final,$(TOP_BUILD)/route.digest flow/top/layer_rc.tcl $(SLICE_GDS),,$(TOP_BUILD)/route.done))
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final FORCE

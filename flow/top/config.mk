@@ -104,3 +104,5 @@ export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW)/layer_rc.tcl
 # Bound the detailed router while the global route still overflows, so that the
 # run ends and its violations can be read.
 export DETAILED_ROUTE_END_ITERATION = 12
+# and call it a second time from its own wires
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_again.tcl

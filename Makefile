@@ -24,6 +24,7 @@ help:
 	@echo "make early       sign-off's early checks on the placed levels"
 	@echo "make signoff     both levels to GDS, the whole sign-off of each and flat timing (outside CI)"
 	@echo "make flat-timing flat timing of the top with its four slices, every mode and corner"
+	@echo "make top-picture  the README's picture of the routed top"
 	@echo "make handoff     the block's hand-off views in build/handoff, from both final layouts"
 	@echo "make model       the protocol models (outside CI)"
 	@echo "make docs        the documents, read by docutils"

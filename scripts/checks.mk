@@ -339,3 +339,15 @@ flat-timing-fault: $(FLAT_FAULT_TOP_NETLIST) $(FLAT_FAULT_TOP_SPEF) $(FLAT_SLICE
 
 .PHONY: FORCE_LAYERS
 FORCE_LAYERS:
+
+# The layout picture of the README, drawn from the top's final DEF without the
+# supply grid, and reduced to 1,000 pixels across with ImageMagick.
+TOP_PICTURE := build/top/stb_top_routed.png
+.PHONY: top-picture
+top-picture:
+	PICTURE_LEFS="$(CELL_LEFS) $(SLICE_VIEW_LEF)" PICTURE_DEF=$(CHECK_TOP_RESULTS)/6_final.def \
+	  PICTURE_PNG=$(TOP_PICTURE) QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(TOOL_THREADS) -no_splash -exit scripts/layout_picture.tcl > $(TOP_PICTURE:.png=.log) 2>&1
+	convert $(TOP_PICTURE) -resize 1000x -colors 64 doc/images/stb_top_layout.png
+	@echo "top picture: doc/images/stb_top_layout.png"
+

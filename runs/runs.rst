@@ -390,8 +390,47 @@ cells, with the global route repaired incrementally from run 8 on.
      - 45,780
      - 444
      - 76,587
+   * - 22:46
+     - Run 12, second detailed-route call
+     - top-route
+     - 5_route
+     - -53.0 est.
+     - -649.7
+     - -31.0 est.
+     - 59,472
+     - 118
+     - 74,752
+   * - 23:27
+     - Run 13, rows one row below the north edge (stopped in routing)
+     - top-route
+     - 5_2_route
+     - -311.6 est. at global route
+     - -
+     - -51.7 est. at global route
+     - 61,746
+     - 1,616 after round 6
+     - -
+   * - 23:27
+     - Run 14, run 12 with repair after global route (stopped in routing)
+     - top-route
+     - 5_2_route
+     - -158.8 est. at global route
+     - -
+     - -1.7 est. at global route
+     - 61,746
+     - 30,802 after round 4
+     - -
 
 Run 10 drew each bump's supply pin on its strap, which removed the 111 "port not drawn"
 violations of run 9 and changed nothing else. Run 11 gave every slice's lookup lane pin a
 buffer of its own inside the spine; its detailed route stopped on unrouted nets, so it
 has no routed slack. Both are described in the run record of the bump pins and lane taps.
+
+Run 12 calls the detailed router a second time with the same arguments, from its own
+wires. The second call restarts the router's rip-up schedule, and took the violations
+from 418 to 118 in six minutes, with the same slack. Run 13 moved the top row of cells
+one row below the die's north edge, to give its rail more vias (see the run record of the
+top's sign-off), and run 14 let the flow repair timing after the global route. Both
+changed the placement or the cells enough that the first detailed-route call stood at
+1,616 violations after six rounds and 30,802 after four, against 624 and 987 at those
+rounds in run 12, so both were stopped there and neither is kept.

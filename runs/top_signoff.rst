@@ -1,0 +1,163 @@
+==================
+Top sign-off runs
+==================
+
+The top was judged on 2026-12-23 by ``signoff run signoff/stb_top.toml`` on four threads,
+in parts with an out folder each, while its layout still misses. The slice's whole run of
+the same evening (``build/signoff/stb_slice``) ended SIGNOFF PASS with 28 checks passed,
+and its figures agreed with ``runs/signoff.csv``.
+
+First layout run (run 10)
+=========================
+
+Run 10 is the top with the bump pins on their straps: 418 router violations, -53.0 ps
+setup and -31.0 ps hold in the flow's own report. Every check but bench, coverage,
+mutants, gatesim and drc was run (``--out build/signoff/stb_top-layout``, 22:11), and
+gatesim alone beside it (``--out build/signoff/stb_top-gatesim``). The drc check was not
+run on the top, because it takes most of a whole run and the layout still has router
+shorts. Bench, coverage and mutants of the top run in CI and passed there.
+
+::
+
+   PASS  size         2 of 2 items passed, 48 s
+   FAIL  structure    5 of 6 items passed, 54 s
+           fail unread_input: 24 unread inputs not listed under [[allow]] what = "unread_input": reg_wdata[10], ...
+   PASS  design       14 of 14 items passed, 68 s
+   FAIL  crossings    1 of 2 items passed, 118 s
+           fail unlisted/func: 3811 crossings with no [[crossing]] entry: ...
+   PASS  equiv        6 of 6 items passed, 124 s
+   PASS  placement    4 of 4 items passed, 126 s
+   PASS  rtl          6 of 6 items passed, 142 s
+   PASS  grid         7 of 7 items passed, 420 s
+   PASS  macros       7 of 7 items passed, 455 s
+   PASS  parasitics   3 of 3 items passed, 1106 s
+   FAIL  electrical   6 of 13 items passed, 1106 s
+           fail slew/func/SS: 868 pins over; worst u_slice2/scan_mode 1.257 ns (at most 0.32), ...
+           fail port_buffers: 3 ports meet logic with no buffer or pad between: scan_in[83], scan_in[87], scan_out[87]
+   FAIL  slack        38 of 45 items passed, 1107 s
+           fail setup/func/SS: -0.02898 ns (at least 0), g_spine[0]...spine_data[194] to g_bank[7]...l1_data[194]/D; 11 of 28700 endpoints miss
+           fail hold/func/FF: -0.029869 ns (at least 0), g_bank[4]...l1_data[510]/QN to g_bank[5]...l1_addr[17]/SI; 34 of 28664 endpoints miss
+           fail hold/shift/SS: -0.040305 ns (at least 0), scan_in[83] to g_bank[0]...l1_data[454]/SI; 4 of 28752 endpoints miss
+   PASS  corners      11 of 11 items passed, 1107 s
+   PASS  power        4 of 4 items passed, 1200 s
+   FAIL  ir           0 of 2 items passed, 1815 s
+           fail drop/VDD: 8.5646 % (at most 2), 60 mV at _042608_ (4.185, 328.05)
+           fail drop/VSS: 2.19 % (at most 2), 15.3 mV at u_slice0 (61.344, 50.664)
+   FAIL  clocks       13 of 16 items passed, 2264 s
+           fail port_skew/func/SS/clk: 0.052728 ns (at most 0.04165), g_bank[5]...l1_data[398]/CLK at 0.4487, mean 0.3959
+   PASS  exceptions   3 of 3 items passed, 2264 s
+   PASS  constrained  19 of 19 items passed, 2264 s
+   PASS  sdc          21 of 21 items passed, 2270 s
+   FAIL  lvs          6 of 7 items passed, 2546 s
+           fail shorts: 117 shorts: _000858_ to _006121_, _014338_ to _015326_, ...
+   PASS  gatesim      24 of 24 items passed, 323 s
+
+What each miss means and what was done about it:
+
+- structure and crossings were configuration gaps: the top's sign-off configuration had no
+  entry for the register bridge's crossings, the two resets, the slices' scan inputs or
+  the write-data bits above the widest register field. With those entries, both checks
+  pass on the same layout (``--out build/signoff/stb_top-cdc``: structure 7 of 7,
+  crossings 9 of 9; the scan inputs' entry is static and is taken on its reason).
+- ir: the VDD drop lies only along the top row of cells, whose rail lay on the die's
+  north edge, half outside it, and had three via stacks to M7 (the sign-off's current
+  file shows three M2 to M3 connections on that rail against hundreds on the others).
+  The rows now stop one row below the edge, and the top rail, now VSS, has 696 vias. The
+  VSS drop of 2.19% at the slices' supply pins is the grid's own: VSS has 48 bumps and
+  VDD 63, since the half-pitch offset of the VSS pattern leaves a row and a column off
+  the die.
+- slack: the sign-off's extracted timing is better than the flow's report (-29 ps against
+  -53 ps setup). The setup misses are the spine-to-bank paths to the far banks, the hold
+  misses the scan paths between L1 output registers and the paths from the scan inputs.
+  The flow repairs hold only after the clock tree.
+- electrical: the slew misses are long nets that the flow does not repair after the
+  global route (spine register inputs from the slices' drain pins, the scan enable tree
+  of the spine registers, crossbar inputs), and ``scan_mode`` to the slices, which is
+  held by case analysis and so is not buffered by the flow's port buffering.
+- clocks: the L1 output registers' clock arrivals spread 53 ps from their mean, over
+  the 41.65 ps that the port budgets allow, since the tree builder balances the gated
+  branches of the banks only coarsely.
+- lvs: the 117 shorts are the router's.
+
+Run 12
+======
+
+Run 12 adds the router's second call (118 violations). It was judged at 23:35 with every
+check but coverage, mutants and drc, and with ``--record``, which wrote the top's first
+rows of ``runs/signoff.csv`` (``--out build/signoff/stb_top``):
+
+::
+
+   SIGNOFF FAIL stb_top (not signed off): 20 passed; failed: routing, ir, lvs, slack,
+   clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record; not run:
+   coverage, mutants, drc
+   figures: bench_stores_per_cycle=2 bench_retire_latency_cycles=6
+   bench_drain_latency_cycles=6 synth_cells=39621 die_area_um2=1.3991e+05
+   cell_area_um2=9964.1 wire_length_um=3.2753e+06 power_mw=159.76 period_ns=0.833
+   setup_slack_ns=-0.029313 hold_slack_ns=-0.04031
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - Run 10
+     - Run 12
+   * - structure, crossings
+     - fail (entries missing)
+     - pass
+   * - routing
+     - 37 of 41 rule items fail
+     - 88 shorts and 17 other markers
+   * - lvs
+     - 117 shorts
+     - 84 shorts
+   * - slack, setup at SS
+     - -29.0 ps, 11 endpoints
+     - -29.3 ps, 12 endpoints
+   * - slack, hold at FF
+     - -29.9 ps, 34 endpoints
+     - -29.9 ps, 34 endpoints
+   * - electrical, slew at SS
+     - 868 pins over
+     - 873 pins over
+   * - ir
+     - VDD 8.56%, VSS 2.19%
+     - VDD 8.56%, VSS 2.19%
+   * - clocks, port skew at SS
+     - 52.7 ps
+     - 52.6 ps
+   * - goals
+     - not measured (no bench)
+     - pass
+   * - gatesim, bench
+     - gatesim pass
+     - both pass
+
+The second route call changed the shorts and little else. Each failing check stands in
+``signoff/pending`` with its figure and cause. The drc check was not run on the top.
+
+Flat timing
+===========
+
+``make flat-timing`` on run 12, with the routed top extracted by OpenROAD from its final
+DEF and the slices as their routed netlists with extracted parasitics, the same in all
+four positions (the same run on run 10 differed by under 1 ps):
+
+::
+
+   func slow setup wns -8.6 tns -8.8
+   func slow hold wns 9.1 tns 0.0
+   func slow setup crossing 50.2 u_slice0 lookup1_data in
+   func fast hold wns -14.2 tns -19.0
+   func fast hold crossing 5.8 u_slice0 drain_data out
+   shift slow hold wns -61.5 tns -150.9
+   shift fast hold wns -35.9 tns -86.9
+
+Every path across a slice edge has positive slack in both modes at both corners; the
+tightest are the lookup data into the slices (+50.2 ps setup) and the drain data out of
+them (+5.8 ps hold at the fast corner). The misses are inside the top: one spine-to-bank
+path (-8.6 ps), the scan path between L1 output registers (-14.2 ps), and the scan inputs
+in shift mode (-61.5 ps). The slice's port budgets were not rebudgeted from this run:
+every crossing meets, and a new budget would need a new slice layout and views, which
+this round did not reach.

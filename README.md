@@ -2,45 +2,48 @@
 
 Sabalpalm-STB is the coalescing write-combining store buffer that sits between a server core's store queue and its L1 data cache. Retired stores from two retire ports merge into 64-byte line entries, closed lines drain to eight L1 banks through a 4x8 crossbar, and store fences order the drain by epoch. The block is built in ASAP7 at 1.2 GHz as two levels: the top `stb_top` and the hardened slice `stb_slice`, placed four times, each slice with 32 line entries and thirteen `fakeregfile_32x46` macros (52 in all).
 
-![Placed top level](doc/images/stb_top_layout.png)
+![Routed top level](doc/images/stb_top_layout.png)
 
-The picture shows the placed top with the four slice abstracts, east copies R0 and west copies MY, around the spine.
+The picture shows the routed top (run 12) with the four slice abstracts, east copies R0 and west copies MY, around the spine, the north band and its eight L1 bank pin groups. M7 is drawn over the rest; the supply grid is left out.
 
 ## Status
 
-The design is not signed off. The RTL, the testbench, the constraints and the flow exist for both levels, and both levels are placed at 833 ps. The open items stand in `signoff/pending` and `tb/pending`, each with its figure and cause.
+The design is not signed off. Both levels are routed at 833 ps and streamed to GDS. The slice passes its whole sign-off. The top's global route still overflows in the north band, and its routed layout has router shorts, small setup and hold misses, slew misses and a VDD drop on its top row; each open item stands in `signoff/pending` with its figure and cause. The RTL is not frozen yet, because closing the top may still call for changes to the crossbar or its floorplan.
 
 | area | state |
 |---|---|
 | specification, interface, review table | written (`doc/`) |
 | protocol models | both pass; each review fault gives a counterexample (`make model-faults`) |
-| RTL | complete at both levels, ENTRIES = 32 |
-| testbench | twelve runs, all passing; mutants and coverage not yet run in CI |
-| slice layout | routed at 833 ps with 0 router violations |
-| top layout | placed at 833 ps; the first global route overflows in the north band |
-| full sign-off | not run yet at either level |
+| RTL | complete at both levels, ENTRIES = 32, with the spine register on the drain buses |
+| testbench | twelve runs, all passing; coverage and mutants pass at both levels and run in CI |
+| slice layout | routed and streamed to GDS with 0 router violations |
+| top layout | routed and streamed to GDS with 118 router violations (run 12) |
+| sign-off | slice: SIGNOFF PASS (28 checks); top: 20 checks pass; routing, lvs, slack, clocks, electrical and ir fail and are listed; drc not run yet |
 
 ## Targets and measured results
 
-Figures come from the runs in `runs/runs.rst` (2026-12-23). Slack that rests on the typical-only SRAM Liberty, or on slice views made from it, is an estimate.
+Slack, power and drop that rest on the typical-only SRAM Liberty, or on slice views made from it, are estimates (est.). Slice figures are from its whole sign-off run of 2026-12-23 (SIGNOFF PASS). Top figures are from run 12 in `runs/runs.rst`, its sign-off run and its flat timing in `runs/top_signoff.rst`.
 
 | target | limit | slice | top |
 |---|---|---|---|
-| setup slack at SS, func, 833 ps | at least 0 | +30.5 ps routed and extracted (est.) | -1.8 ps placed, -190.5 ps at the first global route (est.) |
-| hold slack at FF | at least 0 | +7.6 ps routed (est.) | not yet repaired after global route |
-| router violations | 0 | 0 | not routed |
-| global route overflow | 0 | 0 after repair | 78,621 tracks |
-| sustained stores per cycle | at least 2.0 | 2.000 (bench workload) | |
-| retire to array latency | at most 6 cycles | 6 | |
-| grant to L1 port latency | at most 6 cycles | 5 | |
-| placed cells | at most 105,000 slice, 90,000 top | 33,377 (+2,933 taps) | 56,680 (+ taps) |
-| planned placed cells | 255,000 in all | 193,535 in all as built, ENTRIES at its top value of 32 | |
+| setup slack at SS, func, 833 ps | at least 0 | +36.4 ps (est.) | -29.3 ps sign-off, -53.0 ps flow report (est.) |
+| hold slack at FF | at least 0 | +7.4 ps (est.) | -29.9 ps func, -40.3 ps shift at SS (est.) |
+| flat timing across both levels | closes in every mode and corner | | func -8.6 ps setup at SS, -14.2 ps hold at FF; shift -61.5 ps hold at SS; every path across a slice edge meets (est.) |
+| router violations | 0 | 0 | 118 |
+| global route overflow | 0 | 0 after repair | 59,472 tracks |
+| slew limit (320 ps at SS) | no pin over | met | 873 pins over |
+| static IR drop | 1.0% slice, 2.0% top, 3% together | 0.37% (est.) | VDD 8.56% on the top row, VSS 2.19% (est.) |
+| power on the sustained workload | | 26.8 mW (est.) | 159.8 mW (est.) |
+| sustained stores per cycle | at least 2.0 | | 2.000 (bench workload) |
+| retire to array latency | at most 6 cycles | | 6 |
+| grant to L1 port latency | at most 6 cycles | | 6 |
+| placed cells | at most 105,000 slice, 90,000 top | 33,377 (+2,933 taps) | 74,752 (+ taps) |
+| planned placed cells | 255,000 in all | 208,260 in all as built, ENTRIES at its top value of 32 | |
 | slice utilization | 62% | 60.5% | |
 | channel between slices | at most 10 um | | 8.08 um |
-| SLVT share | at most 28% | 6.6% synthesized | 12.2% after hold repair |
-| scan chain length | at most 600 flops | 16 chains of 435 | 24 chains, longest 393 |
-| static IR drop | 1.0% slice, 2.0% top | not run | not run |
-| flat timing across both levels | closes in every mode and corner | not run | |
+| SLVT share | at most 28% | 0.3% | 5.4% |
+| scan chain length | at most 600 flops | 16 chains, longest 435 | 24 chains, longest 512 |
+| routing layers | M1 to M6 slice, M1 to M7 top, M8 and M9 power | signals end at M6 | signals end at M7, every third M7 track reserved |
 
 ## Running it
 
@@ -48,13 +51,22 @@ The test command, which CI runs on every landing, is:
 
     make ci
 
-It runs `signoff lock`, reads the documents, runs the sign-off's design and bench checks at both levels, synthesizes and places both levels at full size, runs the sign-off's early checks on each placed level, proves the last netlist of each level equal to its RTL, and runs the project's own checks (four-state reset, scan shift through every chain) together with the bad inputs on which each of them must fail. `make help` lists the other targets; `make model` runs the protocol models, which CI does not run.
+It runs `signoff lock` and reads the documents. Beside the layout, it runs the sign-off's design, bench, coverage and mutant checks at both levels (about 25 minutes). The layout part synthesizes, places and routes both levels at full size, the top on the routed slice's views, and fails on a router violation or negative routed slack that `signoff/pending` does not list. It then runs the sign-off's early checks on each placed level, proves the last netlist of each level equal to its RTL, and runs the project's own checks: floorplan and scan targets, four-state reset, scan shift through every chain, SLVT share and routing layers, clock tree structure, and the bad inputs on which each of them and the flat timing script must fail. A clean-clone run took about 40 minutes on four threads a job.
+
+Outside CI:
+
+- `make signoff` builds both levels to GDS, runs the whole sign-off of the slice and then of the top, and then flat timing across both levels. Its failures are the next work.
+- `make handoff` writes the hand-off views of both final layouts (LEF, Liberty for each corner from a session of its own, netlist, SPEF) and lists them in a manifest. It has not been run on the routed top of run 12, whose extraction the layout tool refuses while the top has shorts.
+- `make flat-timing` times the top with its four slices flat, with extracted parasitics, in `func` and `shift` at the slow and fast corners.
+- `make model` runs the protocol models; `make help` lists the other targets.
+
+The tools that run each step are listed in `tools/README.rst`.
 
 The project needs these tools on the machine:
 
 - `signoff`, the project's sign-off command (configured in `signoff/`), which judges every level;
 - the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, with OpenROAD-flow-scripts in `$FLOW_HOME` and the ASAP7 platform;
-- Verilator (the sign-off runs the testbench in it), OpenROAD and KLayout for pictures and views;
+- Verilator (the sign-off runs the testbench in it), OpenROAD and KLayout for pictures and views, and ImageMagick (`convert`) for `make top-picture`;
 - rumur (Debian package) for `make model`.
 
 ## Where things are

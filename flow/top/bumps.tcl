@@ -1,7 +1,8 @@
 # Bump pads
 
 # Model the chip's bumps as 16 um pads on the M9 straps, VDD and VSS each on a
-# 50 um pitch and offset from each other by half of it. They replace the edge
+# 50 um pitch, in the same rows and offset by half a pitch along them. An offset
+# in both directions left a row and a column of VSS bumps off the die. They replace the edge
 # pins of the grid, so that the supplies are fed at the bumps alone. Each pin is
 # the part of its pad that lies on the rail's M9 strap, since a pin shape off
 # the metal is a router violation (a port with nothing drawn under it).
@@ -40,7 +41,7 @@ foreach {name shift} [list VDD 0 VSS [expr {$pitch / 2.0}]] {
   }
   set count 0
   for {set x [expr {$first_x + $shift}]} {$x + $pad / 2 <= $width} {set x [expr {$x + $pitch}]} {
-    for {set y [expr {$first_y + $shift}]} {$y + $pad / 2 <= $height} {set y [expr {$y + $pitch}]} {
+    for {set y $first_y} {$y + $pad / 2 <= $height} {set y [expr {$y + $pitch}]} {
       set pad_box [list [expr {round(($x - $pad / 2) * $micron)}] [expr {round(($y - $pad / 2) * $micron)}] \
         [expr {round(($x + $pad / 2) * $micron)}] [expr {round(($y + $pad / 2) * $micron)}]]
       set on_strap {}

@@ -10,31 +10,84 @@ proc ports_matching {pattern} {
   lsort -dictionary $names
 }
 
+# Columns of the M7 strap pairs, as the grid draws them. Their via stacks reach
+# down to the rails at the north and south edges, where a pin on M3 or M5 beside
+# a stack breaks the spacing rule, and the grid leaves out a stack that a pin
+# would touch, which starves the edge rows of supply. Pins on those edges stay
+# clear of the columns.
+proc strap_columns {} {
+  set block [ord::get_db_block]
+  set m7 [[ord::get_db_tech] findLayer M7]
+  set tracks [lsort -integer [[$block findTrackGrid $m7] getGridX]]
+  set pair [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  set columns {}
+  set clear [expr {round(0.12 * [$block getDbUnitsPerMicron])}]
+  for {set x [lindex $tracks 16]} {$x < [[$block getDieArea] xMax]} {incr x [expr {48 * $pair}]} {
+    lappend columns [list [expr {$x - $clear}] [expr {$x + $pair + $clear}]]
+  }
+  return $columns
+}
+
+proc off_columns {along columns} {
+  foreach column $columns {
+    lassign $column low high
+    if {$along >= $low && $along <= $high} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Spread the pins evenly over a stretch of one edge, taking the layers in turn
-# and putting each pin on a track of its layer.
+# and putting each pin on a free track of its layer.
 proc place_pin_row {names edge from to layers} {
   set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
+  set tech [ord::get_db_tech]
   set micron [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
-  set step [expr {($to - $from) / double([llength $names])}]
-  set index 0
-  foreach name $names {
-    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+  set columns [expr {$edge in {north south} ? [strap_columns] : {}}]
+  set low [expr {round($from * $micron)}]
+  set high [expr {round($to * $micron)}]
+
+  # free tracks of each layer within the stretch
+  foreach layer $layers {
     set grid [$block findTrackGrid [$tech findLayer $layer]]
     set lines [expr {$edge in {north south} ? [$grid getGridX] : [$grid getGridY]}]
-    set first [lindex $lines 0]
-    set pitch [expr {[lindex $lines 1] - $first}]
-    set along [expr {round(($from + ($index + 0.5) * $step) * $micron)}]
-    set along [expr {$first + round(($along - $first) / double($pitch)) * $pitch}]
-    set along [expr {$along / double($micron)}]
-    switch $edge {
-      north { set location [list $along [expr {[$die yMax] / double($micron)}]] }
-      south { set location [list $along [expr {[$die yMin] / double($micron)}]] }
-      west { set location [list [expr {[$die xMin] / double($micron)}] $along] }
+    set free($layer) {}
+    foreach line [lsort -integer $lines] {
+      if {$line >= $low && $line <= $high && [off_columns $line $columns]} {
+        lappend free($layer) $line
+      }
     }
-    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    set share($layer) {}
+  }
+  set index 0
+  foreach name $names {
+    lappend share([lindex $layers [expr {$index % [llength $layers]}]]) $name
     incr index
+  }
+
+  # each layer's pins evenly over its free tracks
+  foreach layer $layers {
+    set count [llength $share($layer)]
+    if {$count == 0} {
+      continue
+    }
+    if {$count > [llength $free($layer)]} {
+      error "pins: $count pins on $layer but [llength $free($layer)] free tracks on the $edge edge from $from to $to um"
+    }
+    set rank 0
+    foreach name $share($layer) {
+      set line [lindex $free($layer) [expr {int(($rank + 0.5) * [llength $free($layer)] / $count)}]]
+      set along [expr {$line / double($micron)}]
+      switch $edge {
+        north { set location [list $along [expr {[$die yMax] / double($micron)}]] }
+        south { set location [list $along [expr {[$die yMin] / double($micron)}]] }
+        west { set location [list [expr {[$die xMin] / double($micron)}] $along] }
+      }
+      place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+      incr rank
+    }
   }
 }
 

@@ -1,7 +1,8 @@
-# After global placement: the lookup lanes' taps where they are asked for, then
-# the scan chains
+# After global placement: the lookup lanes' taps where they are asked for, the
+# scan chains, and the scan mode buffers
 set hooks [file dirname [info script]]
 if {$::env(TOP_LANE_TAPS)} {
   source $hooks/lane_taps.tcl
 }
 source $hooks/scan_stitch.tcl
+source $hooks/scan_mode.tcl

@@ -56,11 +56,31 @@ proc output_net {inst} {
   return $net
 }
 
+# A buffer beside a port, placed at the port's pin for legalization to move.
+# The chains are stitched after the ports were buffered, so each scan port gets
+# its own here.
+proc port_buffer {bterm input output} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(TOP_SCAN_PORT_BUFFER)]
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $master "${name}_port_buffer"]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 proc stitch {chain index} {
   set block [ord::get_db_block]
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
-  set source [$scan_in getNet]
+  set source [odb::dbNet_create $block "scan_in_${index}_buffered"]
+  port_buffer $scan_in [$scan_in getNet] $source
   foreach inst $chain {
     [$inst findITerm SI] connect $source
     set source [output_net $inst]
@@ -80,7 +100,9 @@ proc stitch {chain index} {
       odb::dbNet_destroy $old
     }
   }
-  $scan_out connect $source
+  set buffered [odb::dbNet_create $block "scan_out_${index}_buffered"]
+  $scan_out connect $buffered
+  port_buffer $scan_out $source $buffered
 }
 
 set core [serpentine [scan_flops clk] $strip]

@@ -53,6 +53,9 @@ export TOP_BANK_CELLS    = ^g_bank\\?\[BANK\\?\]\.u_l1_output\.
 export TOP_BANK_DEPTH   ?= 17
 export TOP_ARBITER_WIDTH ?= 60
 export TOP_SLICE_KEEPOUT ?= 10
+export TOP_SPINE_CELLS   = ^g_spine\\?\[SLICE\\?\]\.u_drain_spine\.
+export TOP_SPINE_REGION_SLICES ?= 0 1 2 3
+export TOP_SPINE_REGION_WIDTH  ?= 20
 
 # power grid
 export PDN_TCL       = $(TOP_FLOW)/pdn.tcl
@@ -83,6 +86,8 @@ export TOP_SCAN_CHAINS   = 24
 export TOP_SCAN_FIRST    = 64
 export TOP_SCAN_MAX      = 600
 export TOP_SYNC_FIRST    = stage1
+export TOP_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+export TOP_SCAN_MODE_BUFFER = BUFx4f_ASAP7_75t_L
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -24,6 +24,38 @@ for {set bank 0} {$bank < 8} {incr bank} {
     [expr {($bank + 1) * $group - 1}] [expr {$height - 1}]] [string map [list BANK $bank] $::env(TOP_BANK_CELLS)]
 }
 
+# Drain spine registers of each slice, beside its drain pins and past the strip
+# kept free along the pin edge. Left free, those of the north slices sat over
+# the band's corner above their slice, and the drain wires that turned the
+# corner to reach them gave the routed top most of its shorts.
+foreach slice $::env(TOP_SPINE_REGION_SLICES) {
+  set inst [$block findInst u_slice$slice]
+  set low {}
+  set high {}
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^drain_} [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      lappend low [$box yMin]
+      lappend high [$box yMax]
+    }
+  }
+  if {![llength $low]} {
+    error "region spine$slice: u_slice$slice has no drain pins"
+  }
+  set y1 [expr {[tcl::mathfunc::min {*}$low] / double($micron)}]
+  set y2 [expr {[tcl::mathfunc::max {*}$high] / double($micron)}]
+  set box [$inst getBBox]
+  set keepout $::env(TOP_SLICE_KEEPOUT)
+  set depth $::env(TOP_SPINE_REGION_WIDTH)
+  if {[$box xMax] < $width * $micron / 2} {
+    set x1 [expr {[$box xMax] / double($micron) + $keepout}]
+  } else {
+    set x1 [expr {[$box xMin] / double($micron) - $keepout - $depth}]
+  }
+  lappend regions spine$slice [list $x1 $y1 [expr {$x1 + $depth}] $y2] \
+    [string map [list SLICE $slice] $::env(TOP_SPINE_CELLS)]
+}
+
 foreach {name box pattern} $regions {
   set region [odb::dbRegion_create $block $name]
   lassign [lmap value $box {expr {round($value * $micron)}}] x1 y1 x2 y2

@@ -61,15 +61,16 @@ if {$::floorplan(width) > $east_x2} {
   cut_rows_in $east_x2 0 $::floorplan(width) $::floorplan(band_y)
 }
 
-# Keep cells off a strip along the pin edge of each slice. Its pins stand on
-# nearly every M4 and M6 track there, and their wires need all layers of the
-# strip to turn into the spine.
+# Keep cells off a strip along the pin edges of each column of slices. Its pins
+# stand on nearly every M4 and M6 track there, and their wires need all layers
+# of the strip to turn into the spine. The strip runs on past the channel's
+# mouth, where a gap in it drew repair buffers into the lookup lanes' wires
+# between the two slices, the worst knot of router shorts.
 set keepout [expr {round($::env(TOP_SLICE_KEEPOUT) * $micron)}]
 if {$keepout > 0} {
-  foreach y1 [list $::floorplan(south_y) $::floorplan(north_y)] {
-    set y2 [expr {$y1 + $::floorplan(slice_height)}]
-    cut_rows_in $west_x2 $y1 [expr {$west_x2 + $keepout}] $y2
-    cut_rows_in [expr {$east_x1 - $keepout}] $y1 $east_x1 $y2
-  }
+  set y1 $::floorplan(south_y)
+  set y2 [expr {$::floorplan(north_y) + $::floorplan(slice_height)}]
+  cut_rows_in $west_x2 $y1 [expr {$west_x2 + $keepout}] $y2
+  cut_rows_in [expr {$east_x1 - $keepout}] $y1 $east_x1 $y2
   puts "Slice pin edges kept free of cells for $::env(TOP_SLICE_KEEPOUT) um"
 }

@@ -9,3 +9,7 @@ layout_script = $(LAYOUT_TOOL) -threads $(TOOL_THREADS) -no_splash -exit $(1)
 
 # the tool's error lines, which a check shows beside its own
 layout_errors = ^(Error|\[ERROR)
+
+# Extraction of a routed level that still has router shorts, which the layout tool
+# otherwise refuses (RCX-0577)
+ROUTED_EXTRACT_ARGS = -allow_connection_faults

@@ -41,15 +41,16 @@ $(eval $(call top_digest,synth,$(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl $(SLICE
 $(eval $(call top_digest,floorplan,$(TOP_BUILD)/synth/stb_top.v $(TOP_SDC) $(TOP_CONFIG) $(TOP_FLOORPLAN_HOOKS) \
   tools/top.mk $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST),$(TOP_DONT_USE),$(TOP_BUILD)/synth/stb_top.v))
 $(eval $(call top_digest,place,$(TOP_BUILD)/floorplan.digest flow/top/post_global_place.tcl flow/top/lane_taps.tcl \
-  flow/top/scan_stitch.tcl flow/top/place_report.tcl \
+  flow/top/scan_stitch.tcl flow/top/scan_mode.tcl flow/top/place_report.tcl \
   flow/top/stage_report.tcl scripts/write_def.tcl,,$(TOP_BUILD)/floorplan.done))
 $(eval $(call top_digest,cts,$(TOP_BUILD)/place.digest flow/top/post_cts.tcl flow/top/cts_report.tcl,,$(TOP_BUILD)/place.done))
 $(eval $(call top_digest,grt,$(TOP_BUILD)/cts.digest flow/top/grt_report.tcl,,$(TOP_BUILD)/cts.done))
 $(eval $(call top_digest,route,$(TOP_BUILD)/grt.digest flow/top/route_again.tcl flow/top/route_report.tcl \
   flow/top/stage_report.tcl,,$(TOP_BUILD)/grt.done))
-$(eval $(call top_digest,final,$(TOP_BUILD)/route.digest flow/top/layer_rc.tcl $(SLICE_GDS),,$(TOP_BUILD)/route.done))
+$(eval $(call top_digest,eco,$(TOP_BUILD)/route.digest flow/top/eco.mk tools/top_eco.tcl flow/top/stage_report.tcl,,$(TOP_BUILD)/route.done))
+$(eval $(call top_digest,final,$(TOP_BUILD)/eco.digest flow/top/layer_rc.tcl $(SLICE_GDS),,$(TOP_BUILD)/eco.done))
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final FORCE
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final FORCE
 FORCE:
 
 top-synth: $(TOP_BUILD)/synth/stb_top.v
@@ -92,12 +93,26 @@ $(TOP_BUILD)/route.done: $(TOP_BUILD)/route.digest | $(TOP_BUILD)/grt.done
 	@cat $(TOP_REPORTS)/route_wns.rpt
 	@touch $@
 
+include flow/top/eco.mk
+
+# Repair of the routed top on its extracted wires, written as the fill stage's
+# database, which the final report reads. The top takes no metal fill.
+top-eco: $(TOP_BUILD)/eco.done
+$(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.digest | $(TOP_BUILD)/route.done
+	rm -f $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath tools/top_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	  TOP_STAGE_REPORT=$(abspath flow/top/stage_report.tcl)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc
+	@grep -c 'violation type' $(TOP_REPORTS)/eco_drc.rpt | sed 's/^/router violations after the repair: /'
+	@cat $(TOP_REPORTS)/eco_wns.rpt
+	@touch $@
+
 # Final report, and the GDS with the slice's merged in. The report writes 6_final.odb
 # and .def before it extracts, and the extraction refuses a layout with shorts
 # (RCX-0577). The GDS is then still written from that database, and the target fails.
 top-final: $(TOP_BUILD)/final.done
-$(TOP_BUILD)/final.done: $(TOP_BUILD)/final.digest | $(TOP_BUILD)/route.done
-	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+$(TOP_BUILD)/final.done: $(TOP_BUILD)/final.digest | $(TOP_BUILD)/eco.done
+	$(TOP_ORFS) do-6_final.sdc
 	@rm -f $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
 	@status=0; $(TOP_ORFS) do-6_report || status=$$?; \
 	[ -s $(TOP_RESULTS)/6_final.odb ] && [ -s $(TOP_RESULTS)/6_final.def ] || \

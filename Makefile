@@ -20,7 +20,7 @@ include tools/handoff.mk
 help:
 	@echo "make ci          the checks that run on every landing"
 	@echo "make function    sign-off's design, bench, coverage and mutant checks at both levels"
-	@echo "make layout      both levels synthesized, placed and routed"
+	@echo "make layout      both levels synthesized, placed, routed and the top repaired after routing"
 	@echo "make early       sign-off's early checks on the placed levels"
 	@echo "make signoff     both levels to GDS, the whole sign-off of each and flat timing (outside CI)"
 	@echo "make flat-timing flat timing of the top with its four slices, every mode and corner"
@@ -57,15 +57,15 @@ docs:
 	  case $$file in *.rst) rst2html --halt=warning $$file > /dev/null || exit 1; echo "docs: $$file read";; esac; \
 	done
 
-# both levels routed, the top on the routed slice's views
-layout: slice-route slice-abstract top-route
+# both levels routed, the top on the routed slice's views and repaired after routing
+layout: slice-route slice-abstract top-eco
 
 # router violations and slack of each routed level, unless listed in signoff/pending
 route-check: slice-route
 	python3 scripts/check_stage.py slice $(SLICE_LOGS)/5_report.log $(SLICE_REPORTS)/5_route_drc.rpt signoff/pending
 
-top-route-check: top-route
-	python3 scripts/check_stage.py top $(TOP_REPORTS)/route_wns.rpt $(TOP_REPORTS)/5_route_drc.rpt signoff/pending
+top-route-check: top-eco
+	python3 scripts/check_stage.py top $(TOP_REPORTS)/eco_wns.rpt $(TOP_REPORTS)/eco_drc.rpt signoff/pending
 
 # the check must fail on a report with negative slack
 route-check-fault:

@@ -188,7 +188,7 @@ expect_check_fail = if [ $$status -eq 0 ] || ! grep -qE "$(3)" $(2); then \
 # threshold voltage share and routed layers
 LAYERS            := $(CHECKS_BUILD)/layers
 LAYERS_SLICE_DEF  ?= $(CHECK_SLICE_RESULTS)/5_route.def
-LAYERS_TOP_STAGE  ?= 5_route
+LAYERS_TOP_STAGE  ?= 6_1_fill
 LAYERS_TOP_DEF    ?= $(LAYERS)/stb_top_$(LAYERS_TOP_STAGE).def
 check_vt_layers    = python3 scripts/check_cells_layers.py --level $(1) --def $(2) $(addprefix --lef ,$(CELL_LEFS) $(3))
 
@@ -224,7 +224,7 @@ check-vt-layers-fault:
 # clock tree insertion and skew at the slow corner
 CLOCK             := $(CHECKS_BUILD)/clock
 CLOCK_SLICE_STAGE ?= 5_route
-CLOCK_TOP_STAGE   ?= 5_route
+CLOCK_TOP_STAGE   ?= 6_1_fill
 CLOCK_SKEW_MAX      ?=
 CLOCK_INSERTION_MAX ?=
 CLOCK_SLICE_SETUP := CLOCK_SDC=constraints/stb_slice_func.sdc CLOCK_NAMES=clk CLOCK_WIRE_RC=flow/slice/wire_rc.tcl
@@ -255,7 +255,7 @@ check-clock-fault:
 
 # flat timing of the top with its four slices
 FLAT                 := build/flat
-FLAT_TOP_DB          ?= $(CHECK_TOP_RESULTS)/6_final.def
+FLAT_TOP_DB          ?= $(CHECK_TOP_RESULTS)/6_final.odb
 FLAT_SLICE_DB        ?= $(CHECK_SLICE_RESULTS)/5_route.odb
 FLAT_TOP_STAGE        = $(basename $(notdir $(FLAT_TOP_DB)))
 FLAT_SLICE_STAGE      = $(basename $(notdir $(FLAT_SLICE_DB)))
@@ -277,13 +277,9 @@ write_views = mkdir -p $(dir $(2)); \
   { grep -E 'write_layout_views|$(layout_errors)' $(basename $(3)).log; rm -f $(2) $(3); exit 1; }; \
   grep 'write_layout_views: ' $(basename $(3)).log
 
-# The routed top is extracted by OpenROAD from its final DEF, because the layout tool
-# refuses to extract a layout with shorts (RCX-0577) and the top still has some. Its
-# parasitics at the shorts are those of the wires as drawn.
-$(FLAT)/views/stb_top_6_final.v $(FLAT)/views/stb_top_6_final.spef: LAYOUT_TOOL = openroad
-$(FLAT)/views/stb_top_6_final.v $(FLAT)/views/stb_top_6_final.spef: export LAYOUT_LEFS = $(CELL_LEFS) $(SLICE_VIEW_LEF)
-$(FLAT)/views/stb_top_6_final.v $(FLAT)/views/stb_top_6_final.spef: $(CHECK_TOP_RESULTS)/6_final.def
-	@$(call write_views,$<,$(FLAT)/views/stb_top_6_final.v,$(FLAT)/views/stb_top_6_final.spef,$(LIBERTY_slow) $(SLICE_VIEW_SLOW),$(KIT)/setRC.tcl)
+# The routed top still has router shorts, so its extraction is told to keep the
+# result across them. Its parasitics at the shorts are those of the wires as drawn.
+$(FLAT)/views/stb_top_6_final.v $(FLAT)/views/stb_top_6_final.spef: export LAYOUT_EXTRACT_ARGS = $(ROUTED_EXTRACT_ARGS)
 
 $(FLAT)/views/stb_top_%.v $(FLAT)/views/stb_top_%.spef: $(CHECK_TOP_RESULTS)/%.odb
 	@$(call write_views,$<,$(FLAT)/views/stb_top_$*.v,$(FLAT)/views/stb_top_$*.spef,$(LIBERTY_slow) $(SLICE_VIEW_SLOW),$(KIT)/setRC.tcl)
@@ -316,8 +312,8 @@ flat-timing: flat-views
 	[ -z "$$failed" ] || { echo "flat timing: FAIL in$$failed"; exit 1; }; echo "flat timing: PASS"
 
 # A missing file, the slice's parasitics with every second net left out, and a core clock cut to
-# 400 ps: each must fail in its own way. The cases read the top at global route, whose
-# parasitics can always be estimated; the routed top is extracted only once it has no shorts.
+# 400 ps: each must fail in its own way. The cases read the top at global route, which
+# the checks on every landing reach without the final stage.
 FLAT_FAULT_TOP_NETLIST := $(FLAT)/views/stb_top_5_1_grt.v
 FLAT_FAULT_TOP_SPEF    := $(FLAT)/views/stb_top_5_1_grt.spef
 flat-timing-fault: $(FLAT_FAULT_TOP_NETLIST) $(FLAT_FAULT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF)

@@ -59,7 +59,11 @@ if {$parasitics eq "extracted"} {
   if {[file extension $database] eq ".def"} {
     define_process_corner -ext_model_index 0 X
   }
-  extract_parasitics -ext_model_file $::env(LAYOUT_RULES)
+  set options {}
+  if {[info exists ::env(LAYOUT_EXTRACT_ARGS)]} {
+    set options $::env(LAYOUT_EXTRACT_ARGS)
+  }
+  extract_parasitics -ext_model_file $::env(LAYOUT_RULES) {*}$options
   write_spef $::env(LAYOUT_SPEF)
 } else {
   source $::env(LAYOUT_WIRE_RC)

@@ -12,7 +12,7 @@ set gap [expr {2 * [$block getDbUnitsPerMicron]}]
 proc scan_mode_buffer {master name input x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $output
   $buffer setLocation $x $y

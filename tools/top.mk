@@ -6,6 +6,7 @@ TOP_REPORTS := $(TOP_BUILD)/reports/asap7/stb_top/base
 TOP_LOGS    := $(TOP_BUILD)/logs/asap7/stb_top/base
 TOP_CONFIG  := flow/top/config.mk
 TOP_SDC     := constraints/stb_top_func.sdc
+TOP_SHIFT_SDC := constraints/stb_top_shift.sdc
 TOP_RTL     := rtl/common/stb_pkg.sv rtl/common/stb_clock_gate.sv rtl/common/stb_reset_sync.sv \
                rtl/common/stb_sync.sv $(sort $(wildcard rtl/top/*.sv)) rtl/slice/stb_slice.sv
 
@@ -47,7 +48,8 @@ $(eval $(call top_digest,cts,$(TOP_BUILD)/place.digest flow/top/post_cts.tcl flo
 $(eval $(call top_digest,grt,$(TOP_BUILD)/cts.digest flow/top/grt_report.tcl,,$(TOP_BUILD)/cts.done))
 $(eval $(call top_digest,route,$(TOP_BUILD)/grt.digest flow/top/route_again.tcl flow/top/route_report.tcl \
   flow/top/stage_report.tcl,,$(TOP_BUILD)/grt.done))
-$(eval $(call top_digest,eco,$(TOP_BUILD)/route.digest flow/top/eco.mk tools/top_eco.tcl flow/top/stage_report.tcl,,$(TOP_BUILD)/route.done))
+$(eval $(call top_digest,eco,$(TOP_BUILD)/route.digest flow/top/eco.mk tools/top_eco.tcl flow/top/eco_report.tcl \
+  flow/top/stage_report.tcl $(TOP_SHIFT_SDC),,$(TOP_BUILD)/route.done))
 $(eval $(call top_digest,final,$(TOP_BUILD)/eco.digest flow/top/layer_rc.tcl $(SLICE_GDS),,$(TOP_BUILD)/eco.done))
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final FORCE
@@ -99,12 +101,16 @@ include flow/top/eco.mk
 # database, which the final report reads. The top takes no metal fill.
 top-eco: $(TOP_BUILD)/eco.done
 $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.digest | $(TOP_BUILD)/route.done
-	rm -f $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc
-	$(TOP_ORFS) run RUN_SCRIPT=$(abspath tools/top_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-	  TOP_STAGE_REPORT=$(abspath flow/top/stage_report.tcl)
+	rm -f $(TOP_RESULTS)/5_4_eco_func.odb $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc
+	cp $(TOP_SHIFT_SDC) $(TOP_RESULTS)/5_4_eco_shift.sdc
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath tools/top_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_func TOP_ECO_MODE=func
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath tools/top_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_shift TOP_ECO_MODE=shift
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc
-	@grep -c 'violation type' $(TOP_REPORTS)/eco_drc.rpt | sed 's/^/router violations after the repair: /'
-	@cat $(TOP_REPORTS)/eco_wns.rpt
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/top/eco_report.tcl) RUN_LOG_NAME_STEM=5_4_eco_report ECO_REPORT_MODE=func
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/top/eco_report.tcl) RUN_LOG_NAME_STEM=5_4_eco_shift_report ECO_REPORT_MODE=shift
+	@grep -c 'violation type' $(TOP_REPORTS)/eco_drc.rpt | sed 's/^/router violations after the repair: /' || true
+	@echo "func:" && cat $(TOP_REPORTS)/eco_wns.rpt
+	@echo "shift:" && cat $(TOP_REPORTS)/eco_shift_wns.rpt
 	@touch $@
 
 # Final report, and the GDS with the slice's merged in. The report writes 6_final.odb

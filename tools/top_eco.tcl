@@ -1,7 +1,18 @@
 # Top post-route repair
 
+# One session a mode. The functional session repairs setup, hold and limits on
+# the routed top; the shift session then repairs hold of the scan paths, which
+# the flow's functional constraints hold off by case analysis.
+set mode $::env(TOP_ECO_MODE)
+set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+if {$mode eq "func"} {
+  load_design 5_route.odb 5_route.sdc
+} elseif {$mode eq "shift"} {
+  load_design 5_4_eco_func.odb 5_4_eco_shift.sdc
+} else {
+  error "top eco: TOP_ECO_MODE is $mode, not func or shift"
+}
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 
@@ -9,23 +20,23 @@ source $::env(SET_RC_TCL)
 # at the end.
 remove_fillers
 
-# The router still leaves shorts in the band, which the extraction refuses
-# unless told to keep its result. laypnr's repair then judges every round on
-# its own extraction and takes back a round that adds violations.
+# The router may leave shorts, which the extraction refuses unless told to keep
+# its result. The repair judges every round on its own extraction and takes
+# back a round that adds router violations.
 set extract [list -ext_model_file $::env(RCX_RULES) -allow_connection_faults]
 set route [list -or_seed 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+if {$mode eq "func"} {
+  repair_routed_timing -extract_args $extract -route_args $route -rounds $::env(TOP_ECO_ROUNDS) \
+    -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_func.odb
+  exit
+}
 repair_routed_timing -extract_args $extract -route_args $route -rounds $::env(TOP_ECO_ROUNDS) \
-  -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+  -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -skip_design
 
 # fillers and supplies of the new cells
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-
-# report on a fresh extraction, with the router's violations
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES) -allow_connection_faults
-set stage eco
-source $::env(TOP_STAGE_REPORT)
 drt::check_drc -output_file $::env(REPORTS_DIR)/eco_drc.rpt

@@ -909,7 +909,8 @@ Coordinates are in um from the south-west corner of the die.
      - x 303.804 to 426.492
      - Slice outline
    * - Pin edge strips
-     - 10 um of the spine beside each slice, no cells
+     - 10 um of the spine beside each column of slices, from the south
+       slice's foot to the north slice's head, no cells
      - Pin escape of the slice pins
    * - South margin
      - y 0 to 5.184
@@ -1024,7 +1025,11 @@ Pins
      -
 
 Places are every second track of the free tracks along the edge or the
-stated part of it. Pins on M7 keep off the reserved tracks.
+stated part of it. Pins on M7 keep off the reserved tracks. Pins on the
+north and south edges keep 0.12 um clear of each M7 strap pair, because the
+pair's via stacks reach down to the edge rails there. A pin beside a stack
+breaks the metal spacing rule, and where a pin stood in its way the grid
+left the stack out, which starved the edge row of supply.
 
 Layers
 ------
@@ -1040,7 +1045,12 @@ Placement of the logic
 ----------------------
 
 The retire input registers sit at the south end of the spine by their pins,
-and the steering and issue logic in the lower spine. The arbiter and the
+and the steering and issue logic in the lower spine. Each slice's drain
+spine registers sit in a region 20 um wide beside its drain pins, just past
+the strip kept free of cells along the pin edge. Left free, the north
+slices' spine registers were placed over the corner of the band above their
+slice, and the drain wires that turned that corner left most of the routed
+top's shorts. The arbiter and the
 epoch tracker sit at the north end of the spine, near the bank-ready pins.
 The crossbar and the output register of each bank lie in the band under that
 bank's pins. The register bridge and register block sit at the west end of
@@ -1109,8 +1119,8 @@ The slice has M1 and M2 rails on its rows, M5 straps that also reach the M4
 supply straps of the macros, and M6 straps, which are its supply pins. The
 top has M7 straps off the reserved tracks down to the slices' M6 pins and to
 its own rails, and an M8 and M9 mesh above. The chip's bumps feed the mesh,
-VDD and VSS each on a 50 um pitch, which gives 63 VDD and 48 VSS bumps on
-the die as built. The analysis models each bump as a 16 um pad centred on an
+VDD and VSS each on a 50 um pitch, in the same rows and offset by half a
+pitch along them, which gives 63 VDD and 56 VSS bumps on the die as built. The analysis models each bump as a 16 um pad centred on an
 M9 strap of its rail, and the block's supply pin at a bump is the part of the
 pad that lies on the 4 um strap, so that every pin has metal under it.
 

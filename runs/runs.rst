@@ -3,9 +3,9 @@ Runs
 ====
 
 Every run of the layout that is on record is listed here, slice first and top second, in
-the order the runs were made. All runs were made on 2026-12-23, at 833 ps, on four
-threads. Setup is the worst slack at the slow corner and hold the worst slack at the fast
-corner, in ps, and TNS is the setup TNS. Cells are placed standard cells without taps,
+the order the runs were made. All runs were made on 2026-12-23 and, from run 15 of the
+top on, on 2026-12-24, at 833 ps, on four threads. Setup is the worst slack at the slow
+corner and hold the worst slack at the fast corner, in ps, and TNS is the setup TNS. Cells are placed standard cells without taps,
 endcaps and macros. Overflow is the global router's count of tracks over capacity, and DRC
 is the detailed router's final violation count.
 
@@ -420,6 +420,76 @@ cells, with the global route repaired incrementally from run 8 on.
      - 61,746
      - 30,802 after round 4
      - -
+   * - 02:38
+     - Run 15, edge pins off the strap columns, VSS bumps in the VDD rows, scan port and scan_mode buffers, pin strip past the channel
+     - top-route
+     - 5_route
+     - -33.8 est.
+     - -33.8
+     - -5.3 est.
+     - 49,611
+     - 188
+     - -
+   * - 02:45
+     - Run 15b, run 15 with a 14 um pin strip
+     - top-route
+     - 5_route
+     - -74.9 est.
+     - -1,883.9
+     - -0.9 est.
+     - 43,545
+     - 147
+     - -
+   * - 02:58
+     - Run 16, run 15 with the north slices' spine registers by their drain pins (stopped in its report)
+     - top-route
+     - 5_2_route
+     - -
+     - -
+     - -
+     - 54,438
+     - 25
+     - -
+   * - 03:00
+     - Run 16b, run 15 with every slice's spine registers by its drain pins
+     - top-route
+     - 5_route
+     - -110.8 est.
+     - -2,015.0
+     - +2.9 est.
+     - 49,605
+     - 0
+     - 77,705
+   * - 03:45
+     - Run 18, run 16b with a 25% slew margin before routing
+     - top-route
+     - 5_route
+     - -108.6 est.
+     - -2,373.5
+     - -7.1 est.
+     - 47,848
+     - 0
+     - -
+   * - 04:08
+     - Run 19, run 16b as committed
+     - top-route
+     - 5_route
+     - -110.8 est.
+     - -2,015.0
+     - +2.9 est.
+     - 49,605
+     - 0
+     - 77,705
+   * - 04:19
+     - Run 19 repaired after routing
+     - top-eco
+     - 6_1_fill
+     - -1.1 est.
+     - -2.3
+     - +6.3 est.
+     - -
+     - 0
+     - 77,708
 
 Run 10 drew each bump's supply pin on its strap, which removed the 111 "port not drawn"
 violations of run 9 and changed nothing else. Run 11 gave every slice's lookup lane pin a
@@ -434,3 +504,9 @@ top's sign-off), and run 14 let the flow repair timing after the global route. B
 changed the placement or the cells enough that the first detailed-route call stood at
 1,616 violations after six rounds and 30,802 after four, against 624 and 987 at those
 rounds in run 12, so both were stopped there and neither is kept.
+
+Runs 15 to 19 are described in the run record of the top's routing and repair. Run 16b
+is the first top with no router violation, and run 19 repeats it exactly from the
+committed flow. Its repair stage takes setup from -110.8 ps to -1.1 ps with no new
+violation. The top's slack after repair is the flow's, read on the layout that sign-off
+judged.

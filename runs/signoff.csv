@@ -17,16 +17,16 @@ stb_slice,wire_length_um,305646
 stb_top,bench_drain_latency_cycles,6
 stb_top,bench_retire_latency_cycles,6
 stb_top,bench_stores_per_cycle,2
-stb_top,cell_area_um2,9964.06
+stb_top,cell_area_um2,10238
 stb_top,core_area_um2,139911
 stb_top,die_area_um2,139911
 stb_top,excepted_endpoints,1212
 stb_top,exceptions,16
-stb_top,hold_slack_ns,-0.04031
+stb_top,hold_slack_ns,0.005722
 stb_top,max_delays_ns,7.083
 stb_top,period_ns,0.833
-stb_top,power_mw,159.756
-stb_top,setup_slack_ns,-0.029313
+stb_top,power_mw,158.62
+stb_top,setup_slack_ns,0.014655
 stb_top,synth_cells,39621
 stb_top,timed_endpoints,68548
-stb_top,wire_length_um,3.27528e+06
+stb_top,wire_length_um,3.09176e+06

@@ -161,3 +161,75 @@ path (-8.6 ps), the scan path between L1 output registers (-14.2 ps), and the sc
 in shift mode (-61.5 ps). The slice's port budgets were not rebudgeted from this run:
 every crossing meets, and a new budget would need a new slice layout and views, which
 this round did not reach.
+
+Run 19
+======
+
+Run 19 is the top with the spine registers beside their drain pins, routed with no
+router violation and repaired after routing (see the run record of the top's routing
+and repair). It was judged at 04:26 on 2026-12-24 with every check but coverage, mutants
+and drc, and with ``--record`` (``--out build/signoff/stb_top``, 51 minutes):
+
+::
+
+   SIGNOFF FAIL stb_top (not signed off): 20 passed; failed: routing, lvs, slack,
+   clocks; open: ir, electrical; not applicable: frozen, antenna, rebuilt, faults,
+   record; not run: coverage, mutants, drc
+   figures: ... cell_area_um2=10238 wire_length_um=3.0918e+06 power_mw=158.62
+   period_ns=0.833 setup_slack_ns=0.014655 hold_slack_ns=0.005722
+
+routing, lvs, slack and clocks failed only on their own pending rows, since nothing
+under them failed any more ("nothing fails under the pending row ...: remove the row");
+those rows are removed. Every other item of the four checks passed: no short, open or
+rule marker, every pin on its net in the GDS, setup and hold met in both modes at every
+corner, and the port registers' clocks within the port budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - Run 12
+     - Run 19
+   * - routing
+     - 88 shorts and 17 other markers
+     - pass
+   * - lvs
+     - 84 shorts
+     - pass
+   * - slack, setup at SS
+     - -29.3 ps
+     - +14.7 ps
+   * - slack, hold
+     - -29.9 ps at FF, -40.3 ps shift
+     - +5.7 ps
+   * - clocks, port skew at SS
+     - 52.6 ps over 41.65
+     - pass
+   * - electrical, slew at SS
+     - 873 pins over, 3 ports unbuffered
+     - 1,545 pins over, every port buffered
+   * - ir
+     - VDD 8.56%, VSS 2.19%
+     - VDD 1.41%, VSS 2.005%
+
+The slew misses are about 800 scan enable pins and the data pins behind long repeater
+nets of the crossbar; the VSS drop is highest at the slices' supply pins, whose nearest
+VSS bump stood 27 um away. Both stand in ``signoff/pending``.
+
+``make flat-timing`` on run 19 (the routed top extracted across its whole final database,
+slices as their routed netlists with extracted parasitics):
+
+::
+
+   func slow setup wns -1.1 tns -2.3
+   func slow setup crossing 29.0 u_slice2 lookup0_data in
+   func fast hold wns 0.3 tns 0.0
+   func fast hold crossing 8.0 u_slice0 drain_mask out
+   shift slow hold wns 15.2 tns 0.0
+   shift fast hold wns 0.3 tns 0.0
+
+Every path across a slice edge meets in both modes at both corners. The one setup miss
+inside the top is the flow's own -1.1 ps path from slice 2's spine registers to bank 0,
+which sign-off's extraction reads at +14.7 ps.
+

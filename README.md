@@ -4,44 +4,45 @@ Sabalpalm-STB is the coalescing write-combining store buffer that sits between a
 
 ![Routed top level](doc/images/stb_top_layout.png)
 
-The picture shows the routed top (run 12) with the four slice abstracts, east copies R0 and west copies MY, around the spine, the north band and its eight L1 bank pin groups. M7 is drawn over the rest; the supply grid is left out.
+The picture shows the routed and repaired top (run 19) with the four slice abstracts, east copies R0 and west copies MY, around the spine, the north band and its eight L1 bank pin groups. The darker boxes in the spine are the placement regions of the retire registers (south), the four slices' drain spine registers and the arbiter. M7 is drawn over the rest; the supply grid is left out.
 
 ## Status
 
-The design is not signed off. Both levels are routed at 833 ps and streamed to GDS. The slice passes its whole sign-off. The top's global route still overflows in the north band, and its routed layout has router shorts, small setup and hold misses, slew misses and a VDD drop on its top row; each open item stands in `signoff/pending` with its figure and cause. The RTL is not frozen yet, because closing the top may still call for changes to the crossbar or its floorplan.
+The design is not signed off. Both levels are routed at 833 ps and streamed to GDS. The slice passes its whole sign-off. The top routes with no router violation, and after its repair stage it meets setup and hold in every mode and corner at sign-off; its remaining misses are slew on the scan enable tree and on long crossbar nets, and a VSS drop 0.005 points over the top's share. Each open item stands in `signoff/pending` with its figure and cause. The RTL is frozen at commit `581cfcc` (see the plan's RTL freeze section); from here on an RTL change needs a reason from a report, a review or a failing test.
 
 | area | state |
 |---|---|
 | specification, interface, review table | written (`doc/`) |
 | protocol models | both pass; each review fault gives a counterexample (`make model-faults`) |
-| RTL | complete at both levels, ENTRIES = 32, with the spine register on the drain buses |
+| RTL | frozen at `581cfcc`, ENTRIES = 32, with the spine register on the drain buses |
 | testbench | twelve runs, all passing; coverage and mutants pass at both levels and run in CI |
 | slice layout | routed and streamed to GDS with 0 router violations |
-| top layout | routed and streamed to GDS with 118 router violations (run 12) |
-| sign-off | slice: SIGNOFF PASS (28 checks); top: 20 checks pass; routing, lvs, slack, clocks, electrical and ir fail and are listed; drc not run yet |
+| top layout | routed with 0 router violations, repaired after routing and streamed to GDS (run 19) |
+| sign-off | slice: SIGNOFF PASS (28 checks); top: every check run passes but electrical (slew) and ir (VSS 2.005%), which are open; coverage and mutants run in CI; drc not run on the top yet |
 
 ## Targets and measured results
 
-Slack, power and drop that rest on the typical-only SRAM Liberty, or on slice views made from it, are estimates (est.). Slice figures are from its whole sign-off run of 2026-12-23 (SIGNOFF PASS). Top figures are from run 12 in `runs/runs.rst`, its sign-off run and its flat timing in `runs/top_signoff.rst`.
+Slack, power and drop that rest on the typical-only SRAM Liberty, or on slice views made from it, are estimates (est.). Slice figures are from its whole sign-off run of 2026-12-23 (SIGNOFF PASS). Top figures are from run 19 in `runs/runs.rst` (commit of this table), its sign-off run of 2026-12-24 and its flat timing, described in `runs/top_signoff.rst` and `runs/top_route_closure.rst`.
 
 | target | limit | slice | top |
 |---|---|---|---|
-| setup slack at SS, func, 833 ps | at least 0 | +36.4 ps (est.) | -29.3 ps sign-off, -53.0 ps flow report (est.) |
-| hold slack at FF | at least 0 | +7.4 ps (est.) | -29.9 ps func, -40.3 ps shift at SS (est.) |
-| flat timing across both levels | closes in every mode and corner | | func -8.6 ps setup at SS, -14.2 ps hold at FF; shift -61.5 ps hold at SS; every path across a slice edge meets (est.) |
-| router violations | 0 | 0 | 118 |
-| global route overflow | 0 | 0 after repair | 59,472 tracks |
-| slew limit (320 ps at SS) | no pin over | met | 873 pins over |
-| static IR drop | 1.0% slice, 2.0% top, 3% together | 0.37% (est.) | VDD 8.56% on the top row, VSS 2.19% (est.) |
-| power on the sustained workload | | 26.8 mW (est.) | 159.8 mW (est.) |
+| setup slack at SS, func, 833 ps | at least 0 | +36.4 ps (est.) | +14.7 ps sign-off, -1.1 ps flow report (est.) |
+| hold slack at FF | at least 0 | +7.4 ps (est.) | +5.7 ps sign-off, every mode (est.) |
+| flat timing across both levels | closes in every mode and corner | | func -1.1 ps setup at SS, +0.3 ps hold at FF; shift +0.3 ps hold at FF; every path across a slice edge meets (est.) |
+| router violations | 0 | 0 | 0 |
+| global route overflow | 0 | 0 after repair | 49,605 tracks (the detailed route ends clean) |
+| slew limit (320 ps at SS) | no pin over | met | 1,545 pins over |
+| port skew at the port registers | within the port budgets | met | met |
+| static IR drop | 1.0% slice, 2.0% top, 3% together | 0.37% (est.) | VDD 1.41%, VSS 2.005% (est.) |
+| power on the sustained workload | | 26.8 mW (est.) | 158.6 mW (est.) |
 | sustained stores per cycle | at least 2.0 | | 2.000 (bench workload) |
 | retire to array latency | at most 6 cycles | | 6 |
 | grant to L1 port latency | at most 6 cycles | | 6 |
-| placed cells | at most 105,000 slice, 90,000 top | 33,377 (+2,933 taps) | 74,752 (+ taps) |
-| planned placed cells | 255,000 in all | 208,260 in all as built, ENTRIES at its top value of 32 | |
+| placed cells | at most 105,000 slice, 90,000 top | 33,377 (+2,933 taps) | 77,708 (+ taps) |
+| planned placed cells | 255,000 in all | 211,216 in all as built, ENTRIES at its top value of 32 | |
 | slice utilization | 62% | 60.5% | |
 | channel between slices | at most 10 um | | 8.08 um |
-| SLVT share | at most 28% | 0.3% | 5.4% |
+| SLVT share | at most 28% | 0.3% | 7.6% |
 | scan chain length | at most 600 flops | 16 chains, longest 435 | 24 chains, longest 512 |
 | routing layers | M1 to M6 slice, M1 to M7 top, M8 and M9 power | signals end at M6 | signals end at M7, every third M7 track reserved |
 
@@ -51,12 +52,12 @@ The test command, which CI runs on every landing, is:
 
     make ci
 
-It runs `signoff lock` and reads the documents. Beside the layout, it runs the sign-off's design, bench, coverage and mutant checks at both levels (about 25 minutes). The layout part synthesizes, places and routes both levels at full size, the top on the routed slice's views, and fails on a router violation or negative routed slack that `signoff/pending` does not list. It then runs the sign-off's early checks on each placed level, proves the last netlist of each level equal to its RTL, and runs the project's own checks: floorplan and scan targets, four-state reset, scan shift through every chain, SLVT share and routing layers, clock tree structure, and the bad inputs on which each of them and the flat timing script must fail. A clean-clone run took about 40 minutes on four threads a job.
+It runs `signoff lock` and reads the documents. Beside the layout, it runs the sign-off's design, bench, coverage and mutant checks at both levels (about 25 minutes). The layout part synthesizes, places and routes both levels at full size, the top on the routed slice's views, repairs the routed top, and fails on a router violation or negative slack after routing (after the repair, for the top) that `signoff/pending` does not list. It then runs the sign-off's early checks on each placed level, proves the last netlist of each level equal to its RTL, and runs the project's own checks: floorplan and scan targets, four-state reset, scan shift through every chain, SLVT share and routing layers, clock tree structure, and the bad inputs on which each of them and the flat timing script must fail. A clean-clone run took about 40 minutes on four threads a job.
 
 Outside CI:
 
 - `make signoff` builds both levels to GDS, runs the whole sign-off of the slice and then of the top, and then flat timing across both levels. Its failures are the next work.
-- `make handoff` writes the hand-off views of both final layouts (LEF, Liberty for each corner from a session of its own, netlist, SPEF) and lists them in a manifest. It has not been run on the routed top of run 12, whose extraction the layout tool refuses while the top has shorts.
+- `make handoff` writes the hand-off views of both final layouts (LEF, Liberty for each corner from a session of its own, netlist, SPEF) and lists them in a manifest. It has not been run on the top of run 19 yet.
 - `make flat-timing` times the top with its four slices flat, with extracted parasitics, in `func` and `shift` at the slow and fast corners.
 - `make model` runs the protocol models; `make help` lists the other targets.
 

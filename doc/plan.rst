@@ -1211,7 +1211,7 @@ Margins
    * - North band
      - 130 um
      - global route without overflow
-     - not met, see the run record of the top's band
+     - not met (49,605 tracks in run 19), though the detailed route ends clean
    * - Spine tracks
      - 62%
      - 90%
@@ -1263,6 +1263,11 @@ repeaters.
      - 133,508
      - 60,027
      - 193,535 (76%)
+   * - As built (slice routed, top routed and repaired, run 19)
+     - 33,377
+     - 133,508
+     - 77,708
+     - 211,216 (83%)
 
 The slice places at 59% of its plan and the top at 126% of its plan, because
 the repeaters on the lane and drain buses come to about 18,000 cells. The
@@ -1273,3 +1278,20 @@ size places well below the 255,000 of the plan, so a smaller value would only
 move the count farther from it, and a larger one is outside the range. The
 count is not brought nearer the plan by padding the design with cells or by
 cutting function, because neither is allowed.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``581cfcc``, the last change to ``rtl/``. The routed top
+of run 19 is built from it with no router violation, the bench, coverage and mutant
+checks pass on it at both levels in CI, and no run on record calls for a further change
+to the logic. From here on, an RTL change needs a reason from a report, a review or a
+failing test.
+
+The outline is fixed at freeze. The slice outline of 122.688 x 92.340 um follows from its
+synthesized area at 62% utilization (see `Slice outline`_). Two slices and the 8.076 um
+channel give the height below the band, 197.940 um, and the 130.110 um band above them
+gives 328.050 um. The aspect of 1.3 then gives the width, 426.492 um, which leaves a
+spine of 181.116 um between the slice columns. The die is 426.492 x 328.050 um, or
+139,912 um2.
+

@@ -1,8 +1,9 @@
 # Bump pads
 
 # Model the chip's bumps as 16 um pads on the M9 straps, VDD and VSS each on a
-# 50 um pitch, in the same rows and offset by half a pitch along them, placed as
-# the bump grid hook says. They replace the edge pins of the grid, so that the supplies are fed at the bumps alone. Each pin is
+# 50 um pitch, in the same rows and offset by half a pitch along them. An offset
+# in both directions left a row and a column of VSS bumps off the die. They replace the edge
+# pins of the grid, so that the supplies are fed at the bumps alone. Each pin is
 # the part of its pad that lies on the rail's M9 strap, since a pin shape off
 # the metal is a router violation (a port with nothing drawn under it).
 set block [ord::get_db_block]
@@ -13,9 +14,9 @@ set height [expr {[$die dy] / double($micron)}]
 set m9 [[[ord::get_db] getTech] findLayer M9]
 set pitch $::env(TOP_BUMP_PITCH)
 set pad $::env(TOP_BUMP_PAD)
-source [file dirname [info script]]/bump_grid.tcl
-lassign [bump_grid] vdd_x vss_x first_y
-foreach {name first_x} [list VDD $vdd_x VSS $vss_x] {
+set first_x [expr {($width - $pitch * floor(($width - $pad) / $pitch)) / 2}]
+set first_y [expr {($height - $pitch * floor(($height - $pad) / $pitch)) / 2}]
+foreach {name shift} [list VDD 0 VSS [expr {$pitch / 2.0}]] {
   set net [$block findNet $name]
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -39,7 +40,7 @@ foreach {name first_x} [list VDD $vdd_x VSS $vss_x] {
     error "bumps: $name has no M9 strap"
   }
   set count 0
-  for {set x $first_x} {$x + $pad / 2 <= $width} {set x [expr {$x + $pitch}]} {
+  for {set x [expr {$first_x + $shift}]} {$x + $pad / 2 <= $width} {set x [expr {$x + $pitch}]} {
     for {set y $first_y} {$y + $pad / 2 <= $height} {set y [expr {$y + $pitch}]} {
       set pad_box [list [expr {round(($x - $pad / 2) * $micron)}] [expr {round(($y - $pad / 2) * $micron)}] \
         [expr {round(($x + $pad / 2) * $micron)}] [expr {round(($y + $pad / 2) * $micron)}]]

@@ -31,12 +31,12 @@ add_pdn_stripe -grid top -layer M7 -width [expr {$strap / double($micron)}] \
   -offset [expr {[lindex $tracks 16] / double($micron)}] -starts_with POWER
 
 # M8 and M9 mesh, with the M9 straps under the bumps of their rail
-source [file dirname [info script]]/bump_grid.tcl
 set bump_pitch $::env(TOP_BUMP_PITCH)
-lassign [bump_grid] vdd_x vss_x bump_y
+set pad $::env(TOP_BUMP_PAD)
+set bump_x [expr {($width - $bump_pitch * floor(($width - $pad) / $bump_pitch)) / 2}]
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10 -offset 1 -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width 4 -spacing [expr {$bump_pitch / 2 - 4}] -pitch $bump_pitch \
-  -offset [expr {min($vdd_x, $vss_x)}] -starts_with [expr {$vdd_x < $vss_x ? "POWER" : "GROUND"}]
+  -offset $bump_x -starts_with POWER
 
 # Stack the rails straight up to M7, which keeps M5 and M6 free for the slice
 # pins and the spine. The upper cut pitches keep the via arrays to the deck's spacing.

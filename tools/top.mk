@@ -26,7 +26,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SLICE_LIB_FAST=$(abspath $(SLICE_LIB_FAST)) SLICE_GDS=$(abspath $(SLICE_GDS)) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 TOP_FLOORPLAN_HOOKS := $(addprefix flow/top/,geometry.tcl floorplan.tcl post_floorplan.tcl slices.tcl \
-                       reserve_m7.tcl pins.tcl scan_swap.tcl regions.tcl pdn.tcl bump_grid.tcl bumps.tcl fastroute.tcl)
+                       reserve_m7.tcl pins.tcl scan_swap.tcl regions.tcl pdn.tcl bumps.tcl fastroute.tcl)
 
 # Each stage keeps a digest of what it reads, the digest of the stage before
 # included. A digest file is rewritten only when the content changes, so make

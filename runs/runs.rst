@@ -490,6 +490,16 @@ cells, with the global route repaired incrementally from run 8 on.
      - -
      - 0
      - 77,708
+   * - 05:33
+     - Run 20, run 19 with the bump grid set by the slices' centres, repaired
+     - top-eco
+     - 6_1_fill
+     - -5.4 est.
+     - -6.5
+     - +6.3 est.
+     - 49,605
+     - 0
+     - -
 
 Run 10 drew each bump's supply pin on its strap, which removed the 111 "port not drawn"
 violations of run 9 and changed nothing else. Run 11 gave every slice's lookup lane pin a
@@ -509,4 +519,5 @@ Runs 15 to 19 are described in the run record of the top's routing and repair. R
 is the first top with no router violation, and run 19 repeats it exactly from the
 committed flow. Its repair stage takes setup from -110.8 ps to -1.1 ps with no new
 violation. The top's slack after repair is the flow's, read on the layout that sign-off
-judged.
+judged. Run 20 moved only the bumps and the M9 straps, routed exactly as run 19, and
+raised the VDD drop at slice 2 from 1.41% to 2.43%, so it was not kept.

@@ -124,3 +124,18 @@ analysis, so that the scan enable tree's slews count, ended with 2,059 pins over
 limits and was not kept. The slew misses are therefore open: 798 scan enable pins of
 the L1 output and spine registers, and data pins behind long repeater nets of the
 crossbar.
+
+Bump grid (run 20)
+==================
+
+Sign-off read run 19's VSS drop at 2.005% at the slices' supply pins, over the top's
+2.0% share, with VDD at 1.41%; the nearest VSS bump stood 27 um from each slice's centre
+and the nearest VDD bump 13 um. Run 20 set both rails' bump columns a quarter pitch
+either side of the south-west slice's centre, with a row through it. Placement and
+routing came out exactly as in run 19, and the repair ended at -5.4 ps setup in the
+flow's report with no router violation. The grid then holds 48 bumps on each rail
+instead of 63 and 56, and sign-off's drop check read VDD at 2.43% at slice 2 (2.37% at
+slice 0), so the slice's distance to its nearest bump is not what sets its drop, and
+run 20 was not kept. Its VSS figure was not read, since the check was stopped once VDD
+was known. The VSS miss of run 19 stays open.
+

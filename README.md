@@ -52,12 +52,12 @@ The test command, which CI runs on every landing, is:
 
     make ci
 
-It runs `signoff lock` and reads the documents. Beside the layout, it runs the sign-off's design, bench, coverage and mutant checks at both levels (about 25 minutes). The layout part synthesizes, places and routes both levels at full size, the top on the routed slice's views, repairs the routed top, and fails on a router violation or negative slack after routing (after the repair, for the top) that `signoff/pending` does not list. It then runs the sign-off's early checks on each placed level, proves the last netlist of each level equal to its RTL, and runs the project's own checks: floorplan and scan targets, four-state reset, scan shift through every chain, SLVT share and routing layers, clock tree structure, and the bad inputs on which each of them and the flat timing script must fail. A clean-clone run took about 40 minutes on four threads a job.
+It runs `signoff lock` and reads the documents. Beside the layout, it runs the sign-off's design, bench, coverage and mutant checks at both levels (about 25 minutes). The layout part synthesizes, places and routes both levels at full size, the top on the routed slice's views, repairs the routed top, and fails on a router violation or negative slack after routing (after the repair, for the top) that `signoff/pending` does not list. It then runs the sign-off's early checks on each placed level, proves the last netlist of each level equal to its RTL, and runs the project's own checks: floorplan and scan targets, four-state reset, scan shift through every chain, SLVT share and routing layers, clock tree structure, and the bad inputs on which each of them and the flat timing script must fail. A clean-clone run took about 47 minutes on four threads a job.
 
 Outside CI:
 
 - `make signoff` builds both levels to GDS, runs the whole sign-off of the slice and then of the top, and then flat timing across both levels. Its failures are the next work.
-- `make handoff` writes the hand-off views of both final layouts (LEF, Liberty for each corner from a session of its own, netlist, SPEF) and lists them in a manifest. It has not been run on the top of run 19 yet.
+- `make handoff` writes the hand-off views of both final layouts (LEF, Liberty for each corner from a session of its own, netlist, SPEF) and lists them in a manifest. On run 19 it wrote all 15 views (top and slice LEF, Liberty at the slow and fast corners, netlists, SPEF, GDS and constraints).
 - `make flat-timing` times the top with its four slices flat, with extracted parasitics, in `func` and `shift` at the slow and fast corners.
 - `make model` runs the protocol models; `make help` lists the other targets.
 

@@ -233,3 +233,15 @@ Every path across a slice edge meets in both modes at both corners. The one setu
 inside the top is the flow's own -1.1 ps path from slice 2's spine registers to bank 0,
 which sign-off's extraction reads at +14.7 ps.
 
+DRC of run 19
+=============
+
+The drc check alone (``--only drc``, two jobs, ``--out build/signoff/stb_top-drc``) was
+started on run 19's GDS at 05:57 on 2026-12-24. It splits the die into 284 windows, and
+in 20 minutes had finished 42 of them, so a whole pass takes about 2.5 hours on two
+jobs. It was stopped unfinished when this round of work was landed, and gave no
+verdict. The finished windows' reports held about 2,000 markers each, mostly of the
+classes V5.M6.AUX.2, M4.S.5, V7.M8.AUX.2, V3.M4.AUX.2, V4.M5.AUX.2 and M5.S.5; whether
+these lie within a stock block's classes is what the check decides at its end, and was
+not read here.
+

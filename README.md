@@ -18,7 +18,7 @@ The design is not signed off. Both levels are routed at 833 ps and streamed to G
 | testbench | twelve runs, all passing; coverage and mutants pass at both levels and run in CI |
 | slice layout | routed and streamed to GDS with 0 router violations |
 | top layout | routed with 0 router violations, repaired after routing and streamed to GDS (run 19) |
-| sign-off | slice: SIGNOFF PASS (28 checks); top: every check run passes but electrical (slew) and ir (VSS 2.005%), which are open; coverage and mutants run in CI; drc not run on the top yet |
+| sign-off | slice: SIGNOFF PASS (28 checks); top: every check run passes but electrical (slew) and ir (VSS 2.005%), which are open; coverage and mutants run in CI; the top's drc check was started and stopped unfinished (about 2.5 hours on two jobs) |
 
 ## Targets and measured results
 

@@ -30,11 +30,19 @@ add_pdn_stripe -grid top -layer M7 -width [expr {$strap / double($micron)}] \
   -spacing [expr {($pair - $strap) / double($micron)}] -pitch [expr {48 * $pair / double($micron)}] \
   -offset [expr {[lindex $tracks 16] / double($micron)}] -starts_with POWER
 
-# M8 and M9 mesh, with the M9 straps under the bumps of their rail
+# M8 and M9 mesh, with the M9 straps under the bumps of their rail. Each rail's
+# M9 straps stand half a bump pitch from the other's, so current into a slice
+# runs up to 25 um along M8 to reach its rail's strap. M8 straps of the widest
+# width that the technology allows (2 um), a rail's every 6 um, give that path
+# 2.1 times the metal of straps of 1.6 um every 10 um, at the 1 um spacing that
+# the deck asks between wide M8 edges. The first strap's centre stands 2 um
+# from the die's south edge, so that it lies over the M7 straps and not past
+# their ends: a strap reaching the edge put the last cut of each M7 strap's
+# via array flush with its end (rule V7.M7.EN.1 in run 19).
 set bump_pitch $::env(TOP_BUMP_PITCH)
 set pad $::env(TOP_BUMP_PAD)
 set bump_x [expr {($width - $bump_pitch * floor(($width - $pad) / $bump_pitch)) / 2}]
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10 -offset 1 -starts_with POWER
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6 -offset 2 -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width 4 -spacing [expr {$bump_pitch / 2 - 4}] -pitch $bump_pitch \
   -offset $bump_x -starts_with POWER
 

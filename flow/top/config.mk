@@ -88,6 +88,13 @@ export TOP_SCAN_MAX      = 600
 export TOP_SYNC_FIRST    = stage1
 export TOP_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export TOP_SCAN_MODE_BUFFER = BUFx4f_ASAP7_75t_L
+# scan enable tree: leaf groups of at most 16 enable pins within 20 um, at most 6
+# buffers to a parent
+export TOP_SE_LEAF_LOADS  ?= 16
+export TOP_SE_LEAF_SPAN   ?= 20
+export TOP_SE_BRANCH      ?= 6
+export TOP_SE_LEAF_BUFFER  = BUFx4f_ASAP7_75t_L
+export TOP_SE_UPPER_BUFFER = BUFx12f_ASAP7_75t_L
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

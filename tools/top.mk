@@ -42,7 +42,7 @@ $(eval $(call top_digest,synth,$(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl $(SLICE
 $(eval $(call top_digest,floorplan,$(TOP_BUILD)/synth/stb_top.v $(TOP_SDC) $(TOP_CONFIG) $(TOP_FLOORPLAN_HOOKS) \
   tools/top.mk $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST),$(TOP_DONT_USE),$(TOP_BUILD)/synth/stb_top.v))
 $(eval $(call top_digest,place,$(TOP_BUILD)/floorplan.digest flow/top/post_global_place.tcl flow/top/lane_taps.tcl \
-  flow/top/scan_stitch.tcl flow/top/scan_mode.tcl flow/top/place_report.tcl \
+  flow/top/scan_stitch.tcl flow/top/scan_mode.tcl flow/top/scan_enable_tree.tcl flow/top/place_report.tcl \
   flow/top/stage_report.tcl scripts/write_def.tcl,,$(TOP_BUILD)/floorplan.done))
 $(eval $(call top_digest,cts,$(TOP_BUILD)/place.digest flow/top/post_cts.tcl flow/top/cts_report.tcl,,$(TOP_BUILD)/place.done))
 $(eval $(call top_digest,grt,$(TOP_BUILD)/cts.digest flow/top/grt_report.tcl,,$(TOP_BUILD)/cts.done))

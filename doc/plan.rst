@@ -1123,6 +1123,10 @@ VDD and VSS each on a 50 um pitch, in the same rows and offset by half a
 pitch along them, which gives 63 VDD and 56 VSS bumps on the die as built. The analysis models each bump as a 16 um pad centred on an
 M9 strap of its rail, and the block's supply pin at a bump is the part of the
 pad that lies on the 4 um strap, so that every pin has metal under it.
+Since a rail's M9 straps stand half a bump pitch from the other rail's, the
+current into a slice runs up to 25 um along M8 to its rail's strap; the M8
+straps are therefore of the technology's widest width, 2 um, a rail's every
+6 um.
 
 The static drop limit of 3% of the supply is split between the levels,
 because their drops add. The top takes 2.0%, from the bumps to the slice
@@ -1155,24 +1159,33 @@ boundary.
      - 833 - 415 - 25
      - 393 ps, about 390 for wire and the last gate
    * - Top issue and grant registers to slice input pins
-     - 40% of 833
-     - 333 ps
+     - 40% of 833 at the floorplan; after the rebudget, lookup data 74%,
+       mask 57%, address 51%, valid, fence and reset 41%, grant 35%, drain
+       epoch 53%, configuration 61%
+     - 333 ps at the floorplan; 616 ps for lookup data after the rebudget
    * - Slice input pins to slice registers
-     - 833 - 333 - 25
-     - 475 ps
+     - 833 - 333 - 25 at the floorplan; 833 - 616 - 25 for lookup data after
+     - 475 ps; 192 ps for lookup data after the rebudget
    * - Slice registers to slice output pins
-     - 35% of 833
-     - 292 ps
+     - 35% of 833 at the floorplan, 33% after the rebudget
+     - 292 ps; 275 ps after
    * - Slice output pins to top registers (spine and crossbar)
-     - 833 - 292 - 25
-     - 516 ps
+     - 833 - 292 - 25 at the floorplan; 67% of 833 after
+     - 516 ps; 558 ps after the rebudget
    * - Register port
      - 4,000 - 2,000 - 25
      - 1,975 ps
 
-The slice budgets start from the floorplan. They are set again once from
-flat timing of the first placement of both levels, and the new figures then
-replace these. Within the slice, the read from the farthest macro has 218 ps
+The slice budgets started from the floorplan. They were set again once, from
+flat timing of the routed top of run 19 (func mode at SS): each input group
+takes the latest arrival at its slice pins, from the mean clock arrival and
+rounded up to a whole percent of the period, and the outputs the share that
+the top takes after them (66.4%, rounded to 67%). The lookup lanes' data
+reach a south slice at 74% of the period, but go straight to the entry's
+input register inside, so the rebudget moves slack from inside the slice to
+the wire in the band rather than losing it. The slice's SDC gives each
+group's figures with their derivation, and the run record of the top's
+limits, supply and port rebudget gives the crossing slack before and after. Within the slice, the read from the farthest macro has 218 ps
 from clock to output (an estimate from the abstract SRAM model) and about
 560 ps for its wire to the read data register. SLVT cells are at most 28%
 of the cells, and LVT is the main flavor.

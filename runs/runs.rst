@@ -3,8 +3,9 @@ Runs
 ====
 
 Every run of the layout that is on record is listed here, slice first and top second, in
-the order the runs were made. All runs were made on 2026-12-23 and, from run 15 of the
-top on, on 2026-12-24, at 833 ps, on four threads. Setup is the worst slack at the slow
+the order the runs were made. All runs were made at 833 ps, on four threads, on
+2026-12-23, except the slice's rows of 07:53 and 09:05 and the top's from run 15 on,
+which were made on 2026-12-24. Setup is the worst slack at the slow
 corner and hold the worst slack at the fast corner, in ps, and TNS is the setup TNS. Cells are placed standard cells without taps,
 endcaps and macros. Overflow is the global router's count of tracks over capacity, and DRC
 is the detailed router's final violation count.
@@ -177,6 +178,28 @@ before it whose inputs have changed, so one run can reach several stages.
      - 0
      - 33,377
      - 60.5%
+   * - 07:53
+     - Run 23's slice: port budgets rebudgeted once from flat timing, to GDS
+     - slice-final slice-abstract
+     - 6_final
+     - +26.4 est.
+     - 0
+     - +5.5 est.
+     - -
+     - 0
+     - 34,512
+     - 61.2%
+   * - 09:05
+     - Whole sign-off of run 23's slice, SIGNOFF PASS
+     - signoff
+     - 6_final
+     - +27.7 est.
+     - 0
+     - +5.4 est.
+     - -
+     - 0
+     - 34,512
+     - 61.2%
 
 The 10:03 to 10:06 rows are one run of ``slice-abstract SLICE_ABSTRACT_SOURCE=5_route``,
 which also wrote the views that the top reads. Its floorplan was skipped as unchanged from
@@ -186,6 +209,11 @@ core. The slice has 2,933 taps (2,947 in the 08:37 run) and 13 macros in every r
 The 15:54 row skipped every earlier stage as unchanged. The 15:55 row is
 ``signoff run signoff/stb_slice.toml -j 4``, timed afresh at every corner from extracted
 parasitics, and its DRC count is that of the kit's deck.
+
+The 07:53 row is ``make slice-final slice-abstract`` from a clean folder after the
+rebudget of the slice's port delays (see the run record of the top's limits, supply and
+port rebudget); its cells include 13,240 buffers and inverters, and 8.7% are SLVT. The
+09:05 row is ``signoff run signoff/stb_slice.toml -j 4 --record`` on it.
 
 Two earlier trials are known only from the engineers' notes, because their logs were
 overwritten: the arrays in three columns of 5, 4 and 4 with the fullest column nearest the
@@ -500,6 +528,106 @@ cells, with the global route repaired incrementally from run 8 on.
      - 49,605
      - 0
      - -
+   * - 08:14
+     - Run 21, run 19 with M8 straps of 2 um every 6 um, repaired
+     - top-final
+     - 6_1_fill
+     - -9.8 est.
+     - -60.1
+     - +5.3 est.
+     - 51,442
+     - 0
+     - 83,122
+   * - 07:50
+     - Run 22, run 21 with the repair at placement on a wire estimate times 1.63, stopped in detailed routing
+     - top-route
+     - 5_1_grt
+     - -
+     - -
+     - -
+     - 65,113
+     - -
+     - -
+   * - 08:41
+     - Run 22b, run 21 with estimates from the extraction rules, repaired
+     - top-final
+     - 6_1_fill
+     - -37.5 est.
+     - -467.3
+     - -10.7 est.
+     - 52,926
+     - 77
+     - -
+   * - 08:28
+     - Run 23, run 21 with the rebudgeted slice's views, repaired
+     - top-final
+     - 6_1_fill
+     - -1.7 est.
+     - -6.4
+     - +5.1 est.
+     - 39,737
+     - 0
+     - 84,631
+   * - 08:00
+     - Run 24, run 19's route repaired for limits alone, every round taken back
+     - top-eco
+     - 5_route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 08:44
+     - Run 25, run 23 with slew repair on the global route, stopped in detailed routing
+     - top-route
+     - 5_1_grt
+     - -
+     - -
+     - -
+     - 39,737 before the repair
+     - -
+     - -
+   * - 09:19
+     - Run 26, run 23 with the scan enable tree, repaired
+     - top-final
+     - 6_1_fill
+     - -108.9 est.
+     - -4,218.5
+     - +4.9 est.
+     - 51,720
+     - 4
+     - -
+   * - 09:25
+     - Run 27, run 23 with the first M8 strap off the south edge, repaired
+     - top-final
+     - 6_1_fill
+     - -88.4 est.
+     - -3,744.1
+     - +5.1 est.
+     - 48,170
+     - 0
+     - 86,327
+   * - 09:27
+     - Run 28, run 26 with the first M8 strap off the south edge, repaired (layout of record)
+     - top-final
+     - 6_1_fill
+     - -0.1 est.
+     - -0.1
+     - +5.7 est.
+     - 51,492
+     - 0
+     - 86,873
+   * - 10:08
+     - Run 29, run 28 with repeaters on the scan enable tree, repaired
+     - top-final
+     - 6_1_fill
+     - -107.8 est.
+     - -
+     - +5.6 est.
+     - 52,168
+     - 1
+     - 88,218
 
 Run 10 drew each bump's supply pin on its strap, which removed the 111 "port not drawn"
 violations of run 9 and changed nothing else. Run 11 gave every slice's lookup lane pin a
@@ -521,3 +649,8 @@ committed flow. Its repair stage takes setup from -110.8 ps to -1.1 ps with no n
 violation. The top's slack after repair is the flow's, read on the layout that sign-off
 judged. Run 20 moved only the bumps and the M9 straps, routed exactly as run 19, and
 raised the VDD drop at slice 2 from 1.41% to 2.43%, so it was not kept.
+
+Runs 21 to 29 are described in the run record of the top's limits, supply and port
+rebudget. Each ran from a clean top build folder of its own, so its target ran every
+stage; runs 23 and later read the views of the rebudgeted slice (the slice table's
+row of 07:53). Run 28 is the layout of record. Run 29's TNS was not read.

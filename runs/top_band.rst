@@ -1,6 +1,6 @@
-=======================
+========================
 Top band and cell spread
-=======================
+========================
 
 The first global route of the top overflowed by 78,621 tracks (``top_global_route``).
 The congestion map of that run, binned by 25 um, put about two thirds of the overflow in

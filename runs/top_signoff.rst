@@ -236,12 +236,106 @@ which sign-off's extraction reads at +14.7 ps.
 DRC of run 19
 =============
 
-The drc check alone (``--only drc``, two jobs, ``--out build/signoff/stb_top-drc``) was
-started on run 19's GDS at 05:57 on 2026-12-24. It splits the die into 284 windows, and
-in 20 minutes had finished 42 of them, so a whole pass takes about 2.5 hours on two
-jobs. It was stopped unfinished when this round of work was landed, and gave no
-verdict. The finished windows' reports held about 2,000 markers each, mostly of the
-classes V5.M6.AUX.2, M4.S.5, V7.M8.AUX.2, V3.M4.AUX.2, V4.M5.AUX.2 and M5.S.5; whether
-these lie within a stock block's classes is what the check decides at its end, and was
-not read here.
+The drc check alone was first started on run 19's GDS at 05:57 on 2026-12-24 on two jobs
+and stopped unfinished. It was run again whole on 2026-12-24 from 08:06 (``--only drc
+-j 4``, ``--out build/signoff/stb_top-drc19``, 54 minutes), on the 284 windows of 10 um
+that it draws, a fifth of the die's 1,419:
 
+::
+
+   FAIL  drc          3 of 4 items passed, 3234 s
+         fail rule/V7.M7.EN.1: 10 of 'Min. enclosure of V7 by M7 on at least two
+         opposite sides : 11nm' at (296.53, 0.22) in stb_top, (293.46, 0.22) in
+         stb_top, (290.38, 0.22) in stb_top and 7 more; stock blocks have none
+         note: 297905 markers lie in 13 rules that stock blocks break too, and are not judged
+
+The GDS held every wire, via, pin and cell of the database. The one rule beyond the
+stock blocks' classes is V7.M7.EN.1, ten markers, all at y = 0.22 um: the first M8 strap
+of the grid reached down to 0.2 um, past the ends of the M7 straps, so the last cut of
+each M7 to M8 via array stood flush with the M7 strap's end. The stock classes were, by
+count, V5.M6.AUX.2 (148,301), V7.M8.AUX.2, V4.M5.AUX.2, V3.M4.AUX.2, M4.S.5, M5.S.5,
+LIG.S.4-5, M1.S.2, V2.M3.AUX.2, V0.S.1, M4.S.4, M4.S.3 and LIG.LISD.S.7. The windows'
+own reports also hold markers of GCUT.AUX.1, M2 to M6 width and area rules and
+V1.M2.EN.2 that the check does not count, at the windows' cut lines; they were not
+studied further. Run 28 moves the first M8 strap 2 um off the edge.
+
+Run 28
+======
+
+Run 28 is the top with the rebudgeted slice, the wider M8 straps and the scan enable tree
+(see the run record of the top's limits, supply and port rebudget). The slice of run 23
+was judged whole first (``signoff run signoff/stb_slice.toml -j 4 --record``, SIGNOFF
+PASS with 27 checks passed; setup +27.7 ps, hold +5.4 ps, drop 0.74%, 0 DRC violations
+on 36 windows). The top was judged at 09:37 with every check but drc and with
+``--record`` (47 minutes):
+
+::
+
+   SIGNOFF FAIL stb_top (not signed off): 26 passed; failed: ir; open: electrical;
+   not applicable: frozen, antenna, rebuilt, faults, record; not run: drc
+   figures: ... synth_cells=39511 cell_area_um2=11045 wire_length_um=3.0621e+06
+   power_mw=161.47 period_ns=0.833 setup_slack_ns=0.002142 hold_slack_ns=0.005784
+
+ir failed only on its own pending row: VDD 0.97% and VSS 1.41% (at slice 0's supply
+pins), under the top's 2.0% share, so the row is removed. Bench, coverage and mutants
+passed at the top in this run too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - Run 19
+     - Run 28
+   * - slack, setup at SS
+     - +14.7 ps
+     - +2.1 ps
+   * - slack, hold
+     - +5.7 ps
+     - +5.8 ps
+   * - electrical, slew at SS
+     - 1,545 pins over
+     - 92 pins over (64 at TT, 53 at FF)
+   * - ir
+     - VDD 1.41%, VSS 2.005%
+     - VDD 0.97%, VSS 1.41%
+   * - power on the workload
+     - 158.6 mW (est.)
+     - 161.5 mW (est.)
+
+The 92 slew misses are the inputs of the scan enable tree's five level-3 buffers (831 ps
+at worst), on the root's net across the die, and 87 data pins behind long repeater hops
+of the crossbar. They stand in ``signoff/pending``.
+
+``make flat-timing`` on run 28:
+
+::
+
+   func slow setup wns -0.1 tns -0.1
+   func slow setup crossing 40.5 u_slice2 lookup0_data in
+   func fast hold wns 2.0 tns 0.0
+   func fast hold crossing 14.7 u_slice1 drain_mask out
+   shift slow hold wns 0.5 tns 0.0
+   shift fast hold wns 2.0 tns 0.0
+
+Every path across a slice edge meets in both modes at both corners, with more slack than
+before the rebudget (+40.5 ps setup and +14.7 ps hold, against +29.0 and +8.0 on run 19).
+The script fails on the one path inside the top at -0.1 ps, slice 0's spine register to
+bank 7's L1 output register, which the flow's own report also reads at -0.1 ps and
+sign-off at +2.1 ps.
+
+DRC of run 28
+=============
+
+The drc check alone ran on run 28's GDS on 2026-12-24 (``--only drc -j 3``, ``--out
+build/signoff/stb_top-drc``, 69 minutes), on the same 284 windows:
+
+::
+
+   PASS  drc          3 of 3 items passed, 4111 s
+         note: the deck ran on 284 of the die's 1419 windows; --seed draws others
+         note: 334045 markers lie in 15 rules that stock blocks break too, and are not judged
+
+V7.M7.EN.1 is gone with the first M8 strap off the edge, and no rule beyond the stock
+blocks' classes is broken in the windows drawn. The other four fifths of the die were not
+checked; another --seed draws other windows.

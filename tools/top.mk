@@ -48,7 +48,7 @@ $(eval $(call top_digest,cts,$(TOP_BUILD)/place.digest flow/top/post_cts.tcl flo
 $(eval $(call top_digest,grt,$(TOP_BUILD)/cts.digest flow/top/grt_report.tcl,,$(TOP_BUILD)/cts.done))
 $(eval $(call top_digest,route,$(TOP_BUILD)/grt.digest flow/top/route_again.tcl flow/top/route_report.tcl \
   flow/top/stage_report.tcl,,$(TOP_BUILD)/grt.done))
-$(eval $(call top_digest,eco,$(TOP_BUILD)/route.digest flow/top/eco.mk tools/top_eco.tcl flow/top/eco_report.tcl \
+$(eval $(call top_digest,eco,$(TOP_BUILD)/route.digest flow/top/eco.mk tools/top_eco.tcl tools/top_limits.tcl flow/top/eco_report.tcl \
   flow/top/stage_report.tcl $(TOP_SHIFT_SDC),,$(TOP_BUILD)/route.done))
 $(eval $(call top_digest,final,$(TOP_BUILD)/eco.digest flow/top/layer_rc.tcl $(SLICE_GDS),,$(TOP_BUILD)/eco.done))
 
@@ -101,9 +101,11 @@ include flow/top/eco.mk
 # database, which the final report reads. The top takes no metal fill.
 top-eco: $(TOP_BUILD)/eco.done
 $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.digest | $(TOP_BUILD)/route.done
-	rm -f $(TOP_RESULTS)/5_4_eco_func.odb $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc
+	rm -f $(TOP_RESULTS)/5_4_eco_func.odb $(TOP_RESULTS)/5_4_eco_limits.odb $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc
 	cp $(TOP_SHIFT_SDC) $(TOP_RESULTS)/5_4_eco_shift.sdc
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath tools/top_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_func TOP_ECO_MODE=func
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath tools/top_limits.tcl) RUN_LOG_NAME_STEM=5_4_eco_limits
+	@grep -h '^top limits:' $(TOP_LOGS)/5_4_eco_limits.log
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath tools/top_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_shift TOP_ECO_MODE=shift
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/top/eco_report.tcl) RUN_LOG_NAME_STEM=5_4_eco_report ECO_REPORT_MODE=func

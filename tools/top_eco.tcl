@@ -1,15 +1,16 @@
 # Top post-route repair
 
 # One session a mode. The functional session repairs setup, hold and limits on
-# the routed top; the shift session then repairs hold of the scan paths, which
-# the flow's functional constraints hold off by case analysis.
+# the routed top; the repair of slew limits (top_limits.tcl) follows it; the
+# shift session then repairs hold of the scan paths, which the flow's functional
+# constraints hold off by case analysis.
 set mode $::env(TOP_ECO_MODE)
 set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
 if {$mode eq "func"} {
   load_design 5_route.odb 5_route.sdc
 } elseif {$mode eq "shift"} {
-  load_design 5_4_eco_func.odb 5_4_eco_shift.sdc
+  load_design 5_4_eco_limits.odb 5_4_eco_shift.sdc
 } else {
   error "top eco: TOP_ECO_MODE is $mode, not func or shift"
 }

@@ -712,7 +712,12 @@ chain then. The top chains include the 2,724 flops of the spare drain stage
 (four slice buses of 681 bits), so that the scan ports stay the same if that
 stage is added. One top chain holds the ``reg_clk`` flops. Scan flops are
 swapped in after the floorplan and stitched by location after the first
-global placement.
+global placement. At the top, ``scan_en`` gets a buffer tree of its own
+after global placement (at most 16 enable pins within 20 um a leaf buffer,
+six buffers a parent, the root beside the port), and after routing a chain
+of repeaters every 80 um on each branch over the slew limit, since the
+functional constraints hold ``scan_en`` by case analysis and the flow's
+repairs read no slew on it.
 
 .. list-table::
    :header-rows: 1

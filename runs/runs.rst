@@ -628,6 +628,48 @@ cells, with the global route repaired incrementally from run 8 on.
      - 52,168
      - 1
      - 88,218
+   * - 15:24
+     - Trial A of the slew repair stage on a copy of run 28's repaired route, trials aimed
+       at 1 ps, no setup rounds
+     - top-eco stages
+     - 6_1_fill
+     - -0.9 est.
+     - -1.1
+     - +5.7 est.
+     - 51,492
+     - 0
+     - 86,988
+   * - 15:42
+     - Trial B, trials aimed at 4 ps, two setup rounds to 4 ps
+     - top-eco stages
+     - 6_1_fill
+     - +0.9 est.
+     - 0.0
+     - +5.7 est.
+     - 51,492
+     - 0
+     - -
+   * - 15:45
+     - Trial C, trials aimed at 1 ps, two setup rounds to 4 ps
+     - top-eco stages
+     - 6_1_fill
+     - +2.0 est.
+     - 0.0
+     - +5.7 est.
+     - 51,492
+     - 0
+     - 86,988
+   * - 16:16
+     - Run 30, the committed flow with the slew repair stage (trial C's settings), from
+       the floorplan
+     - top-final
+     - 6_1_fill
+     - +2.0 est.
+     - 0.0
+     - +5.7 est.
+     - 51,492
+     - 0
+     - 86,988
 
 Run 10 drew each bump's supply pin on its strap, which removed the 111 "port not drawn"
 violations of run 9 and changed nothing else. Run 11 gave every slice's lookup lane pin a
@@ -653,4 +695,11 @@ raised the VDD drop at slice 2 from 1.41% to 2.43%, so it was not kept.
 Runs 21 to 29 are described in the run record of the top's limits, supply and port
 rebudget. Each ran from a clean top build folder of its own, so its target ran every
 stage; runs 23 and later read the views of the rebudgeted slice (the slice table's
-row of 07:53). Run 28 is the layout of record. Run 29's TNS was not read.
+row of 07:53). Run 29's TNS was not read.
+
+Trials A to C ran the slew repair stage, the shift session and the reports on copies of
+run 28's repaired route (``5_4_eco_func.odb``), with scripts outside the repository that
+call the flow's stage commands, and run 30 is the committed flow from the floorplan on,
+which repeated run 28 exactly up to that stage. They are described in the run record of
+the top's limits, supply and port rebudget (section *Slew repair after routing*). Trial
+B's cell count was not read. Run 30 is the layout of record.

@@ -221,3 +221,65 @@ worst), on the root's net across the die, and 87 data pins behind long crossbar 
 Run 29 put a repeater every 40 um on the upper branches (108 repeaters), but its repair
 could not route its setup rounds, so it was not kept and sign-off did not read it; the
 slew of the root's net stays open with the crossbar nets.
+
+Slew repair after routing
+=========================
+
+Sign-off of run 28 left 92 pins over the slew limit at SS. The repair stage's own rounds
+for limits buffer thousands of nets (6,541 to 8,636 buffers a round in run 28), whose
+repeaters do not route in the band, so those rounds are taken back whole; and the flow
+times ``scan_en`` under case analysis, so it reads no slew on the scan enable tree at
+all. A stage of its own now runs between the functional and the shift sessions of the
+repair (``top-eco``; settings in ``flow/top/eco.mk``). It frees ``scan_en`` to read the
+slews on extracted wires at the slow corner, and puts repeaters only on the nets that are
+over: a chain on each over-limit branch of the scan enable tree, one repeater every 80
+um along the route's L from the driver to the load, and on each data net one repeater
+halfway from its driver to the loads that are over, driving those loads. Each group (the
+tree, the data nets whose loads have 20 ps of setup slack or more, the others) is
+placed, routed and extracted in a trial of its own and taken back if it leaves router
+violations, or takes setup below 1 ps or hold below 5 ps (or below where they stood
+before it), with 0.1 ps allowed for noise. A second pass takes the pins still over. The stage ends with rounds of the
+repair's setup repair on the full extraction, to a margin of 4 ps.
+
+The stage was tried three times on copies of run 28's repaired route
+(``5_4_eco_func.odb``), each followed by the shift session, the fillers, the flow's stage
+report and final report, and a scratch ``signoff run --only slack,electrical``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 16 14 14 14
+
+   * - Trial
+     - Settings
+     - Repeaters kept
+     - Pins over after (flow)
+     - Flow setup / hold (ps)
+     - Sign-off setup / hold (ps)
+   * - A
+     - trials aim at 1 ps, no setup rounds
+     - 16 tree, 99 data
+     - 0 (269 before)
+     - -0.9 / +5.7
+     - +2.4 / +5.8, electrical passes
+   * - B
+     - trials aim at 4 ps, two setup rounds to 4 ps
+     - 16 tree, 90 data
+     - 35
+     - +0.9 / +5.7
+     - not run
+   * - C
+     - trials aim at 1 ps, two setup rounds to 4 ps (committed)
+     - 16 tree, 99 data
+     - 0
+     - +2.0 / +5.7
+     - +2.4 / +5.8, electrical passes
+
+Every trial group routed with no router violation. In trial B the data nets with little
+slack lost 0.3 ps and were taken back, and 35 pins stayed over. The stage's last
+reading on the full extraction, before the shift session, was +2.3 ps in trial A, +4.8
+ps in trial B and +5.0 ps in trial C. The flow's setup in the table is the stage report's
+after the shift session has placed the filler cells: on trial A's database the flow's
+extraction read +2.3 ps with the fillers taken out and -0.9 ps with them in place, while
+sign-off read +2.4 ps; the last setup rounds keep that 3.2 ps in hand. Sign-off's slew
+reading is lower than the flow's (92 pins over on run 28 against the flow's 269).
+

@@ -339,3 +339,84 @@ build/signoff/stb_top-drc``, 69 minutes), on the same 284 windows:
 V7.M7.EN.1 is gone with the first M8 strap off the edge, and no rule beyond the stock
 blocks' classes is broken in the windows drawn. The other four fifths of the die were not
 checked; another --seed draws other windows.
+
+Run 30
+======
+
+Run 30 is run 28's flow with the slew repair stage after routing (see the run record of
+the top's limits, supply and port rebudget, section *Slew repair after routing*), built
+from the floorplan by ``make -f tools/top.mk top-final``; it repeated run 28 exactly up to
+that stage. Its flow report reads +2.0 ps setup and +5.7 ps hold with no router
+violation, and a clean-clone run of ``.ci/run`` on the same commit passed.
+
+The first whole run of the top on it (``signoff run signoff/stb_top.toml -j 4
+--record``, 16:29 to 18:20 on 2026-12-24, drc included) read:
+
+::
+
+   SIGNOFF FAIL stb_top (not signed off): 28 passed; failed: levels; not applicable:
+   frozen, antenna, rebuilt, faults, record
+   figures: ... power_mw=53.114 period_ns=0.833 setup_slack_ns=0.002382
+   hold_slack_ns=0.005761
+
+electrical passed with no pin over its limit in any corner (worst slew 309.8 ps at
+SS, on a slice input pin), slack +2.4 ps setup and +5.8 ps hold, and drc passed on the
+284 windows it draws. levels failed because the slice's GDS had been written again
+at 16:25: a ``make handoff`` in the same checkout ran the slice's flow again from its
+synthesis (its stage stamps had been made in another checkout), wrote the same layout
+(DEF, netlist and views equal byte for byte to run 23's) into a GDS with new time stamps,
+which no run of the slice had judged, and ran the top's final stage again on it. A
+whole run started at 16:22 was stopped at 16:29, since those files were rewritten under
+it, and started again. With levels failed, the
+run counted none of the slices' power, so its power (53.1 mW) and its drop (VDD 0.81%,
+VSS 0.81%) are the top's own and not figures of the block. The slice was then judged
+again whole on that GDS (18:26 to 18:51, ``--record``): SIGNOFF PASS with 27 checks passed
+and the same figures as run 23's judgement (setup +27.7 ps, hold +5.4 ps, 27.1 mW).
+
+The top's levels, power and ir were then judged again in a run of their own
+(``--only levels,power,ir -j 2 --record --out build/signoff/stb_top-levels``, 18:53 to
+19:20): all three pass; levels reads the slice's run as PASS, power is 161.5 mW with the
+four slices counted, and the drop is VDD 0.97% and VSS 1.41% at the south-west and
+north-west slices' supply pins, as in run 28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - Run 28
+     - Run 30
+   * - slack, setup at SS
+     - +2.1 ps
+     - +2.4 ps
+   * - slack, hold
+     - +5.8 ps
+     - +5.8 ps
+   * - electrical, slew at SS
+     - 92 pins over (64 at TT, 53 at FF)
+     - 0 pins over in any corner (worst 309.8 ps at SS)
+   * - ir
+     - VDD 0.97%, VSS 1.41%
+     - VDD 0.97%, VSS 1.41%
+   * - power on the workload
+     - 161.5 mW (est.)
+     - 161.5 mW (est.)
+   * - drc, 284 windows
+     - pass
+     - pass
+
+``make flat-timing`` on run 30 passes in both modes at both corners:
+
+::
+
+   func slow setup wns 2.0 tns 0.0
+   func slow setup crossing 37.4 u_slice2 lookup0_data in
+   func fast hold wns 1.9 tns 0.0
+   func fast hold crossing 14.7 u_slice1 drain_mask out
+   shift slow hold wns 0.5 tns 0.0
+   shift fast hold wns 1.9 tns 0.0
+
+A second whole run of the top, after the slice's judgement, was started at 18:53 (``-j 4
+--out build/signoff/stb_top``, without ``--record``, so that its record check compares
+the figures above).
+

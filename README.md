@@ -4,11 +4,11 @@ Sabalpalm-STB is the coalescing write-combining store buffer that sits between a
 
 ![Routed top level](doc/images/stb_top_layout.png)
 
-The picture shows the routed and repaired top (run 28) with the four slice abstracts, east copies R0 and west copies MY, around the spine, the north band and its eight L1 bank pin groups. The darker boxes in the spine are the placement regions of the retire registers (south), the four slices' drain spine registers and the arbiter. M7 is drawn over the rest; the supply grid is left out.
+The picture shows the routed and repaired top (run 30) with the four slice abstracts, east copies R0 and west copies MY, around the spine, the north band and its eight L1 bank pin groups. The darker boxes in the spine are the placement regions of the retire registers (south), the four slices' drain spine registers and the arbiter. M7 is drawn over the rest; the supply grid is left out.
 
 ## Status
 
-The design is not signed off. Both levels are routed at 833 ps and streamed to GDS. The slice, with its port budgets rebudgeted once from flat timing, passes its whole sign-off. The top (run 28) routes with no router violation, and after its repair stage it meets setup and hold in every mode and corner at sign-off, passes ir (VDD 0.97%, VSS 1.41%) and drc; its remaining miss is slew on 92 pins (the scan enable tree's root net and long crossbar nets), and the flow's own report and flat timing read -0.1 ps on one path inside the top. Each open item stands in `signoff/pending` with its figure and cause. The RTL is frozen at commit `581cfcc` (see the plan's RTL freeze section); from here on an RTL change needs a reason from a report, a review or a failing test.
+Both levels are routed at 833 ps and streamed to GDS. The slice, with its port budgets rebudgeted once from flat timing, passes its whole sign-off. The top (run 30) routes with no router violation; after its repair stages (timing, then slew on the nets over the limit) each check of the sign-off has passed on it, electrical, ir and drc included, though not yet all in one whole run, and its flow report and flat timing meet in every mode and corner. The top's first whole run on run 30 failed only `levels`, because the slice's GDS had been rewritten with new time stamps after the slice was judged; the slice was judged again (SIGNOFF PASS), and the top's levels, power and ir then passed in a run of their own (see the run record *Top sign-off runs*, section *Run 30*). A whole top run with every check passing has not been read yet. `signoff/pending` lists no open miss. Open beyond sign-off: the top's clock trunk with symmetric taps is not built, `make signoff` has not been run as one job, and drc has checked the windows of one draw (a fifth of the die). The RTL is frozen at commit `581cfcc` (see the plan's RTL freeze section); from here on an RTL change needs a reason from a report, a review or a failing test.
 
 | area | state |
 |---|---|
@@ -17,29 +17,29 @@ The design is not signed off. Both levels are routed at 833 ps and streamed to G
 | RTL | frozen at `581cfcc`, ENTRIES = 32, with the spine register on the drain buses |
 | testbench | twelve runs, all passing; coverage and mutants pass at both levels and run in CI |
 | slice layout | routed and streamed to GDS with 0 router violations |
-| top layout | routed with 0 router violations, repaired after routing and streamed to GDS (run 28, from commit `e2b8c49`) |
-| sign-off | slice: SIGNOFF PASS (27 checks, the rebudgeted slice); top: every check but drc passes except electrical (92 slew pins), which is open; drc passes on the 284 windows it draws (a fifth of the die) |
+| top layout | routed with 0 router violations, repaired after routing (timing, then slew) and streamed to GDS (run 30, from commit `82f5ce7`) |
+| sign-off | slice: SIGNOFF PASS (27 checks); top: 28 checks pass in its whole run on run 30, drc on the 284 windows it draws (a fifth of the die); levels failed on the rewritten slice GDS and passed, with power and ir, in a run of its own after the slice was judged again (see *Top sign-off runs*, section *Run 30*) |
 
 ## Targets and measured results
 
-Slack, power and drop that rest on the typical-only SRAM Liberty, or on slice views made from it, are estimates (est.). Slice figures are from the whole sign-off run of the rebudgeted slice on 2026-12-24 (SIGNOFF PASS). Top figures are from run 28, built from commit `e2b8c49`, its sign-off run of 2026-12-24 and its flat timing. The runs are listed in the run list (*Runs*), and described in the run records *Top sign-off runs* (section *Run 28*) and *Top limits, supply and port rebudget*.
+Slack, power and drop that rest on the typical-only SRAM Liberty, or on slice views made from it, are estimates (est.). Slice figures are from the whole sign-off run of the rebudgeted slice on 2026-12-24 (SIGNOFF PASS). Top figures are from run 30, built from commit `82f5ce7`, its sign-off runs of 2026-12-24 and its flat timing. The runs are listed in the run list (*Runs*), and described in the run records *Top sign-off runs* (section *Run 30*) and *Top limits, supply and port rebudget* (section *Slew repair after routing*).
 
 | target | limit | slice | top |
 |---|---|---|---|
-| setup slack at SS, func, 833 ps | at least 0 | +27.7 ps (est.) | +2.1 ps sign-off, -0.1 ps flow report (est.) |
+| setup slack at SS, func, 833 ps | at least 0 | +27.7 ps (est.) | +2.4 ps sign-off, +2.0 ps flow report (est.) |
 | hold slack at FF | at least 0 | +5.4 ps (est.) | +5.8 ps sign-off, every mode (est.) |
-| flat timing across both levels | closes in every mode and corner | | func -0.1 ps setup at SS (one path inside the top), +2.0 ps hold at FF; shift +0.5 ps hold; every path across a slice edge meets, worst +40.5 ps setup and +14.7 ps hold (est.) |
+| flat timing across both levels | closes in every mode and corner | | closes: func +2.0 ps setup at SS, +0.5 ps hold at SS and +1.9 ps at FF; shift +0.5 ps hold; every path across a slice edge meets, worst +37.4 ps setup and +14.7 ps hold (est.) |
 | router violations | 0 | 0 | 0 |
 | global route overflow | 0 | 0 after repair | 51,492 tracks (the detailed route ends clean) |
-| slew limit (320 ps at SS) | no pin over | met | 92 pins over |
+| slew limit (320 ps at SS) | no pin over | met | met at SS, TT and FF (worst 309.8 ps at SS) |
 | port skew at the port registers | within the port budgets | met | met |
 | static IR drop | 1.0% slice, 2.0% top, 3% together | 0.74% (est.) | VDD 0.97%, VSS 1.41%; 2.15% with the slice's (est.) |
 | power on the sustained workload | | 27.1 mW (est.) | 161.5 mW (est.) |
 | sustained stores per cycle | at least 2.0 | | 2.000 (bench workload) |
 | retire to array latency | at most 6 cycles | | 6 |
 | grant to L1 port latency | at most 6 cycles | | 6 |
-| placed cells | at most 105,000 slice, 90,000 top | 34,512 (+2,933 taps) | 86,873 (+ taps) |
-| planned placed cells | 255,000 in all | 224,921 in all as built, ENTRIES at its top value of 32 | |
+| placed cells | at most 105,000 slice, 90,000 top | 34,512 (+2,933 taps) | 86,988 (+ taps) |
+| planned placed cells | 255,000 in all | 225,036 in all as built, ENTRIES at its top value of 32 | |
 | slice utilization | 62% | 61.2% | |
 | channel between slices | at most 10 um | | 8.08 um |
 | SLVT share | at most 28% | 8.7% | 9.3% |
@@ -57,7 +57,7 @@ It runs `signoff lock` and reads the documents. Beside the layout, it runs the s
 Outside CI:
 
 - `make signoff` builds both levels to GDS, runs the whole sign-off of the slice and then of the top, and then flat timing across both levels. Its failures are the next work.
-- `make handoff` writes the hand-off views of both final layouts (LEF, Liberty for each corner from a session of its own, netlist, SPEF) and lists them in a manifest. On run 28 it wrote all 15 views (top and slice LEF, Liberty at the slow and fast corners, netlists, SPEF, GDS and constraints).
+- `make handoff` writes the hand-off views of both final layouts (LEF, Liberty for each corner from a session of its own, netlist, SPEF) and lists them in a manifest. On run 30 it wrote all 15 views (top and slice LEF, Liberty at the slow and fast corners, netlists, SPEF, GDS and constraints).
 - `make flat-timing` times the top with its four slices flat, with extracted parasitics, in `func` and `shift` at the slow and fast corners.
 - `make model` runs the protocol models; `make help` lists the other targets.
 

@@ -416,7 +416,15 @@ north-west slices' supply pins, as in run 28.
    shift slow hold wns 0.5 tns 0.0
    shift fast hold wns 1.9 tns 0.0
 
-A second whole run of the top, after the slice's judgement, was started at 18:53 (``-j 4
---out build/signoff/stb_top``, without ``--record``, so that its record check compares
-the figures above).
+A second whole run of the top, after the slice's judgement (18:53 to 20:39, ``-j 4 --out
+build/signoff/stb_top``, without ``--record``, so that its record check compares the
+figures above), drc on the same 284 windows included:
+
+::
+
+   SIGNOFF PASS stb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   figures: ... power_mw=161.49 period_ns=0.833 setup_slack_ns=0.002382
+   hold_slack_ns=0.005761
+
+The other four fifths of the die's drc windows were not drawn.
 

@@ -8,7 +8,7 @@ The picture shows the routed and repaired top (run 30) with the four slice abstr
 
 ## Status
 
-Both levels are routed at 833 ps and streamed to GDS. The slice, with its port budgets rebudgeted once from flat timing, passes its whole sign-off. The top (run 30) routes with no router violation; after its repair stages (timing, then slew on the nets over the limit) each check of the sign-off has passed on it, electrical, ir and drc included, though not yet all in one whole run, and its flow report and flat timing meet in every mode and corner. The top's first whole run on run 30 failed only `levels`, because the slice's GDS had been rewritten with new time stamps after the slice was judged; the slice was judged again (SIGNOFF PASS), and the top's levels, power and ir then passed in a run of their own (see the run record *Top sign-off runs*, section *Run 30*). A whole top run with every check passing has not been read yet. `signoff/pending` lists no open miss. Open beyond sign-off: the top's clock trunk with symmetric taps is not built, `make signoff` has not been run as one job, and drc has checked the windows of one draw (a fifth of the die). The RTL is frozen at commit `581cfcc` (see the plan's RTL freeze section); from here on an RTL change needs a reason from a report, a review or a failing test.
+Both levels are routed at 833 ps and streamed to GDS. The slice, with its port budgets rebudgeted once from flat timing, passes its whole sign-off. The top (run 30) routes with no router violation; after its repair stages (timing, then slew on the nets over the limit) its whole sign-off passes (SIGNOFF PASS, 30 checks, electrical, ir and drc included), and its flow report and flat timing meet in every mode and corner. A first whole run of the top failed only `levels`, on a slice GDS rewritten with new time stamps; the slice was judged again and the top's second whole run passed (see the run record *Top sign-off runs*, section *Run 30*). `signoff/pending` lists no open miss. Open beyond sign-off: the top's clock trunk with symmetric taps is not built, `make signoff` has not been run as one job, and drc has checked the windows of one draw (a fifth of the die). The RTL is frozen at commit `581cfcc` (see the plan's RTL freeze section); from here on an RTL change needs a reason from a report, a review or a failing test.
 
 | area | state |
 |---|---|
@@ -18,7 +18,7 @@ Both levels are routed at 833 ps and streamed to GDS. The slice, with its port b
 | testbench | twelve runs, all passing; coverage and mutants pass at both levels and run in CI |
 | slice layout | routed and streamed to GDS with 0 router violations |
 | top layout | routed with 0 router violations, repaired after routing (timing, then slew) and streamed to GDS (run 30, from commit `82f5ce7`) |
-| sign-off | slice: SIGNOFF PASS (27 checks); top: 28 checks pass in its whole run on run 30, drc on the 284 windows it draws (a fifth of the die); levels failed on the rewritten slice GDS and passed, with power and ir, in a run of its own after the slice was judged again (see *Top sign-off runs*, section *Run 30*) |
+| sign-off | slice: SIGNOFF PASS (27 checks); top: SIGNOFF PASS (30 checks, run 30), drc on the 284 windows it draws (a fifth of the die) |
 
 ## Targets and measured results
 

@@ -6,9 +6,11 @@ LAYPNR       ?= /usr/local/bin/laypnr
 TOOL_THREADS ?= 4
 
 # Run a stage unless the content of its inputs and its commands are as at its last run.
+# The checkout's own path is taken out of the commands before they are hashed, so a
+# stage made in one checkout counts as made in another of the same content.
 # $(1) stamp file, $(2) input files, $(3) commands
 ifeq ($(origin run_stage),undefined)
-stage_hash = { cat $(1) && printf '%s' '$(subst ','\'',$(2))'; } | sha256sum | cut -d' ' -f1
+stage_hash = { cat $(1) && printf '%s' '$(subst ','\'',$(subst $(CURDIR),<checkout>,$(2)))'; } | sha256sum | cut -d' ' -f1
 define run_stage
 	@mkdir -p $(dir $(1))
 	@for input in $(2); do test -f $$input || { echo "$(notdir $(1)): $$input is missing"; exit 1; }; done

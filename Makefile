@@ -103,8 +103,18 @@ ci-layout: layout route-check route-check-fault top-route-check slice-check-floo
   top-check-clock check-clock-fault flat-timing-fault
 
 # Everything from a clean checkout to GDS at both levels, the whole sign-off of each,
-# one after the other, and flat timing. Its failures are the next work.
-signoff: slice-final top-final
-	signoff run signoff/stb_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/stb_slice
-	signoff run signoff/stb_top.toml -j $(SIGNOFF_CORES) --out build/signoff/stb_top
-	$(MAKE) --no-print-directory flat-timing
+# one after the other, flat timing and the project's own checks of what the sign-off
+# does not measure. Each part runs even when one before it failed; the target fails
+# at the end, naming every part that failed. Its failures are the next work.
+OWN_CHECKS = route-check top-route-check slice-check-floorplan top-check-floorplan slice-check-vt-layers \
+  top-check-vt-layers slice-check-clock top-check-clock slice-equiv top-equiv four-state scan-shift flat-timing
+
+signoff: slice-final slice-abstract top-final
+	@mkdir -p build/signoff; failed=""; \
+	signoff run signoff/stb_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/stb_slice || failed="$$failed sign-off:stb_slice"; \
+	signoff run signoff/stb_top.toml -j $(SIGNOFF_CORES) --out build/signoff/stb_top || failed="$$failed sign-off:stb_top"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: every level signed off, every own check passed"

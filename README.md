@@ -56,7 +56,7 @@ It runs `signoff lock` and reads the documents. Beside the layout, it runs the s
 
 Outside CI:
 
-- `make signoff` builds both levels to GDS, runs the whole sign-off of the slice and then of the top, and then flat timing across both levels. Its failures are the next work.
+- `make signoff` builds both levels to GDS from what is committed, runs the whole sign-off of the slice and then of the top, flat timing across both levels and the project's own checks of what the sign-off does not measure (floorplan, threshold voltage and layer, clock and routed-stage checks, equivalence, the four-state reset and the scan shift). Every part runs even when one before it fails; the target then fails and names each part that failed. Its failures are the next work.
 - `make handoff` writes the hand-off views of both final layouts (LEF, Liberty for each corner from a session of its own, netlist, SPEF) and lists them in a manifest. On run 30 it wrote all 15 views (top and slice LEF, Liberty at the slow and fast corners, netlists, SPEF, GDS and constraints).
 - `make flat-timing` times the top with its four slices flat, with extracted parasitics, in `func` and `shift` at the slow and fast corners.
 - `make model` runs the protocol models; `make help` lists the other targets.

@@ -96,9 +96,27 @@ export TOP_SE_BRANCH      ?= 6
 export TOP_SE_LEAF_BUFFER  = BUFx4f_ASAP7_75t_L
 export TOP_SE_UPPER_BUFFER = BUFx12f_ASAP7_75t_L
 
-# clock tree
+# clock tree: with TOP_CLOCK_TRUNK at 1, the tree builder builds the register
+# tree alone, and the trunk to the slices is built after it (see the plan's
+# Clocking section); at 0, the tree builder clocks the slices too
+export TOP_CLOCK_TRUNK ?= 0
 export SKIP_CTS_REPAIR_TIMING = 1
+ifeq ($(TOP_CLOCK_TRUNK),1)
+export PRE_CTS_TCL    = $(TOP_FLOW)/pre_cts.tcl
+endif
 export POST_CTS_TCL   = $(TOP_FLOW)/post_cts.tcl
+export SLICE_INSERTION_SLOW ?= $(TOP_ROOT)/build/slice/abstract/stb_slice_slow.insertion
+export TOP_TRUNK_BUFFER       = BUFx12f_ASAP7_75t_L
+export TOP_TRUNK_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
+export TOP_TRUNK_MAX_DELAY_STAGES = 16
+# trunk layers (M5 and M7 up the spine, M6 along the branches) and how far, in
+# um, the branches may differ in length
+export TOP_TRUNK_LAYERS = M5-M7
+export TOP_TRUNK_MATCH  = 1
+# balance on the routed top: the first guess of a delay stage's delay in ps, and
+# the most rounds of adding or taking out stages
+export TOP_TRUNK_STAGE_GUESS    = 15
+export TOP_TRUNK_BALANCE_ROUNDS = 3
 export HOLD_SLACK_MARGIN = 10
 
 # routing

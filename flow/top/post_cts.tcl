@@ -4,6 +4,11 @@
 # budgets count from the mean clock arrival at the registers.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
+
+# the trunk to the slices, balanced to the register tree
+if {$::env(TOP_CLOCK_TRUNK)} {
+  source [file dirname [info script]]/clock_trunk.tcl
+}
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

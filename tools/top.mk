@@ -14,6 +14,10 @@ SLICE_LEF      ?= build/slice/abstract/stb_slice.lef
 SLICE_LIB_SLOW ?= build/slice/abstract/stb_slice_slow.lib
 SLICE_LIB_FAST ?= build/slice/abstract/stb_slice_fast.lib
 SLICE_GDS      ?= build/slice/results/asap7/stb_slice/base/6_final.gds
+SLICE_INSERTION_SLOW ?= build/slice/abstract/stb_slice_slow.insertion
+# the clock trunk to the slices (flow/top/config.mk): 1 builds it, 0 leaves the
+# slices on the tree builder's tree
+TOP_CLOCK_TRUNK ?= 0
 
 # The platform sets its own list over the design's, so the full list goes on
 # the command line. DFFHQx4 has no scan twin, and RVT is read for the ICG alone.
@@ -23,7 +27,9 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_BUILD)) \
   OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=4 PNR_SEED=1 \
   SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB_SLOW=$(abspath $(SLICE_LIB_SLOW)) \
-  SLICE_LIB_FAST=$(abspath $(SLICE_LIB_FAST)) SLICE_GDS=$(abspath $(SLICE_GDS)) DONT_USE_CELLS="$(TOP_DONT_USE)"
+  SLICE_LIB_FAST=$(abspath $(SLICE_LIB_FAST)) SLICE_GDS=$(abspath $(SLICE_GDS)) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+  SLICE_INSERTION_SLOW=$(abspath $(SLICE_INSERTION_SLOW)) TOP_TRUNK_ROUTING_TCL=$(abspath tools/trunk_routing.tcl) \
+  TOP_CLOCK_TRUNK=$(TOP_CLOCK_TRUNK)
 
 TOP_FLOORPLAN_HOOKS := $(addprefix flow/top/,geometry.tcl floorplan.tcl post_floorplan.tcl slices.tcl \
                        reserve_m7.tcl pins.tcl scan_swap.tcl regions.tcl pdn.tcl bumps.tcl fastroute.tcl)
@@ -44,11 +50,12 @@ $(eval $(call top_digest,floorplan,$(TOP_BUILD)/synth/stb_top.v $(TOP_SDC) $(TOP
 $(eval $(call top_digest,place,$(TOP_BUILD)/floorplan.digest flow/top/post_global_place.tcl flow/top/lane_taps.tcl \
   flow/top/scan_stitch.tcl flow/top/scan_mode.tcl flow/top/scan_enable_tree.tcl flow/top/place_report.tcl \
   flow/top/stage_report.tcl scripts/write_def.tcl,,$(TOP_BUILD)/floorplan.done))
-$(eval $(call top_digest,cts,$(TOP_BUILD)/place.digest flow/top/post_cts.tcl flow/top/cts_report.tcl,,$(TOP_BUILD)/place.done))
+$(eval $(call top_digest,cts,$(TOP_BUILD)/place.digest flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/clock_trunk.tcl flow/top/slice_insertion.tcl tools/trunk_routing.tcl \
+  flow/top/cts_report.tcl $(SLICE_INSERTION_SLOW),trunk $(TOP_CLOCK_TRUNK) $(TOP_TRUNK_CTS_TRANSITION),$(TOP_BUILD)/place.done))
 $(eval $(call top_digest,grt,$(TOP_BUILD)/cts.digest flow/top/grt_report.tcl,,$(TOP_BUILD)/cts.done))
 $(eval $(call top_digest,route,$(TOP_BUILD)/grt.digest flow/top/route_again.tcl flow/top/route_report.tcl \
   flow/top/stage_report.tcl,,$(TOP_BUILD)/grt.done))
-$(eval $(call top_digest,eco,$(TOP_BUILD)/route.digest flow/top/eco.mk tools/top_eco.tcl tools/top_limits.tcl flow/top/eco_report.tcl \
+$(eval $(call top_digest,eco,$(TOP_BUILD)/route.digest flow/top/eco.mk flow/top/trunk_balance.tcl flow/top/slice_insertion.tcl tools/top_eco.tcl tools/top_limits.tcl flow/top/eco_report.tcl \
   flow/top/stage_report.tcl $(TOP_SHIFT_SDC),,$(TOP_BUILD)/route.done))
 $(eval $(call top_digest,final,$(TOP_BUILD)/eco.digest flow/top/layer_rc.tcl $(SLICE_GDS),,$(TOP_BUILD)/eco.done))
 
@@ -101,8 +108,13 @@ include flow/top/eco.mk
 # database, which the final report reads. The top takes no metal fill.
 top-eco: $(TOP_BUILD)/eco.done
 $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.digest | $(TOP_BUILD)/route.done
-	rm -f $(TOP_RESULTS)/5_4_eco_func.odb $(TOP_RESULTS)/5_4_eco_limits.odb $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc
+	rm -f $(TOP_RESULTS)/5_4_eco_trunk.odb $(TOP_RESULTS)/5_4_eco_func.odb $(TOP_RESULTS)/5_4_eco_limits.odb \
+	  $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc
 	cp $(TOP_SHIFT_SDC) $(TOP_RESULTS)/5_4_eco_shift.sdc
+ifeq ($(TOP_CLOCK_TRUNK),1)
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/top/trunk_balance.tcl) RUN_LOG_NAME_STEM=5_4_eco_trunk
+	@grep -h '^trunk balance:' $(TOP_LOGS)/5_4_eco_trunk.log
+endif
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath tools/top_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_func TOP_ECO_MODE=func
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath tools/top_limits.tcl) RUN_LOG_NAME_STEM=5_4_eco_limits
 	@grep -h '^top limits:' $(TOP_LOGS)/5_4_eco_limits.log

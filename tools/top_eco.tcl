@@ -1,14 +1,20 @@
 # Top post-route repair
 
 # One session a mode. The functional session repairs setup, hold and limits on
-# the routed top; the repair of slew limits (top_limits.tcl) follows it; the
+# the routed top, after the clock trunk's balance where the trunk is built
+# (trunk_balance.tcl); the repair of slew limits (top_limits.tcl) follows it; the
 # shift session then repairs hold of the scan paths, which the flow's functional
 # constraints hold off by case analysis.
 set mode $::env(TOP_ECO_MODE)
 set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
 if {$mode eq "func"} {
-  load_design 5_route.odb 5_route.sdc
+  # the routed top, or its copy with the clock trunk balanced where the trunk is built
+  if {[file exists $::env(RESULTS_DIR)/5_4_eco_trunk.odb]} {
+    load_design 5_4_eco_trunk.odb 5_route.sdc
+  } else {
+    load_design 5_route.odb 5_route.sdc
+  }
 } elseif {$mode eq "shift"} {
   load_design 5_4_eco_limits.odb 5_4_eco_shift.sdc
 } else {

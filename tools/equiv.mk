@@ -4,15 +4,16 @@ SHELL        := /bin/bash
 TOOL_THREADS ?= 4
 EQUIV_BUDGET ?= 1800
 
-# slow libraries of the layouts, with the RVT clock gate and the macro
+# slow libraries of the layouts, every flavour (the RVT clock gate, and the RVT
+# hold buffers that the repair after routing puts in), and the macro
 EQUIV_LIB_DIR   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_GATE_LIB  := $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 EQUIV_MACRO_LIB := $(EQUIV_LIB_DIR)/fakeregfile_32x46.lib
-EQUIV_LIBS      := $(foreach flavour,LVT SLVT,$(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_, \
+EQUIV_LIBS      := $(foreach flavour,LVT SLVT RVT,$(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_, \
                      INVBUF_$(flavour)_SS_nldm_220122.lib.gz SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
                      AO_$(flavour)_SS_nldm_211120.lib.gz OA_$(flavour)_SS_nldm_211120.lib.gz \
                      SEQ_$(flavour)_SS_nldm_220123.lib)) \
-                   $(EQUIV_GATE_LIB) $(EQUIV_MACRO_LIB)
+                   $(EQUIV_MACRO_LIB)
 
 # RTL of each level
 EQUIV_SLICE_RTL := rtl/common/stb_pkg.sv rtl/common/stb_clock_gate.sv rtl/common/stb_sync.sv \

@@ -23,7 +23,7 @@ if [ "$results/2_floorplan.odb" -nt "$results/3_place.odb" ]; then
   fail "3_place.odb is older than 2_floorplan.odb, so the layout is part way through a run"
 fi
 stage=3_place
-for next in 4_cts 5_1_grt 5_route 6_final; do
+for next in 4_cts 5_1_grt 5_route 6_1_fill 6_final; do
   if [ -f "$results/$next.odb" ] && ! [ "$results/$stage.odb" -nt "$results/$next.odb" ]; then
     stage=$next
   fi

@@ -1104,11 +1104,37 @@ Clocking
 ========
 
 ``clk`` enters at the south center. The plan is a trunk up the middle of
-the spine with taps level with the clock pins of the south and north slices
-(y = 51.3 and y = 151.7), each feeding the east and west slice of its pair
-through equal branches of 90.6 um. The layout as built uses the tree builder
-of the flow for the whole top, slices included, with the top's own registers
-balanced to the slices' clock pins by the builder. The trunk is not built yet.
+the spine: a buffer beside the port drives it to a buffer midway between
+the south and north slices' clock pins (y = 101.5 um), which drives one tap
+buffer level with each pair of pins (y = 51.3 and 151.7 um). At each tap two
+branch buffers drive the east and the west slice's pin through equal
+branches of 90.6 um. The trunk's nets keep to M5 to M7, and the four
+branches are routed to one length within 1 um, so that every slice pin lies
+behind the same buffers and the same length of wire. The flow's tree builder
+builds the top's own register tree alone: the slices' clock pins are taken
+off ``clk`` before it runs and joined to the trunk after it.
+
+The top's tree is balanced to the slices' insertion delay. Delay stages
+between the port and the trunk's first buffer put the mean clock arrival at
+the slices' registers (the arrival at the slice pins plus the slice's own
+mean, which the slice writes with its views as a table by the transition at
+its clock pin) on the mean arrival at the top's registers, at the slow
+corner. The count is first chosen at the clock tree step on placement
+estimates and set again on the routed, extracted top before the repair after
+routing, because the estimates price the trunk's long nets about 20 ps slower
+than they route. The port budgets count from the mean arrival at the top's
+registers.
+
+The flow builds this trunk with ``TOP_CLOCK_TRUNK=1``; it is off by default,
+and the layout of record (run 30) is clocked by the tree builder alone, the
+slices included. There the four slice pins lie within 3.7 ps of each other
+on branches of the builder's tree, and in flat timing the top's registers
+lie about 22 ps after the slices' (mean 407.0 ps against 381.8 to 387.8 ps
+at SS). In runs 34 and 35 the trunk's balance step put the two within 3.8
+and 1.9 ps of each other by its own count (not read in flat timing), but the
+repair after routing has not yet closed on a trunk so balanced (see the run
+record *Top clock trunk, trials*).
+
 Inside the slice the macro clock pins hang on the register tree, next to the
 registers that drive and capture them. Clock gating uses ICG cells through
 the clock-gate wrapper.

@@ -670,6 +670,57 @@ cells, with the global route repaired incrementally from run 8 on.
      - 51,492
      - 0
      - 86,988
+   * - 22:05
+     - Run 31, clock trunk to the slices, stages chosen at the tree step (separate
+       checkout, not kept)
+     - top-eco
+     - 6_1_fill
+     - not read
+     - -
+     - -10.5 est.
+     - -
+     - 0
+     - -
+   * - 22:25
+     - Run 32, trunk balance step after routing, extraction not for timing (stopped)
+     - top-eco
+     - 5_4_eco_trunk
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 22:38
+     - Run 33, trunk balance step extracting for timing (not kept)
+     - top-eco
+     - 6_1_fill
+     - +2.3 est.
+     - 0.0
+     - +5.4 est.
+     - -
+     - 0
+     - -
+   * - 23:13
+     - Run 34, slice mean by transition in both trunk steps (not kept)
+     - top-eco
+     - 6_1_fill
+     - -39.5 est.
+     - -
+     - +5.2 est.
+     - -
+     - 0
+     - -
+   * - 23:47
+     - Run 35, as run 34 with the tree step at 0 ps of transition (not kept)
+     - top-eco
+     - 6_1_fill
+     - -11.2 est.
+     - -16.4
+     - 0.0 est.
+     - -
+     - 0
+     - -
 
 Run 10 drew each bump's supply pin on its strap, which removed the 111 "port not drawn"
 violations of run 9 and changed nothing else. Run 11 gave every slice's lookup lane pin a
@@ -703,3 +754,14 @@ call the flow's stage commands, and run 30 is the committed flow from the floorp
 which repeated run 28 exactly up to that stage. They are described in the run record of
 the top's limits, supply and port rebudget (section *Slew repair after routing*). Trial
 B's cell count was not read. Run 30 is the layout of record.
+
+``make signoff`` rebuilt both levels from a clean checkout of commit ``09742b9`` (the
+slice from synthesis, the top from the slice's new views): the top's ``6_final.odb``
+and ``6_final.def`` came out byte for byte those of run 30 (see the run record of the
+top's sign-off, section *make signoff*).
+
+Runs 31 to 35 built the clock trunk to the slices in a separate checkout, from the
+floorplan on, and are described in the run record *Top clock trunk, trials*. The times
+are those of each run's last log; run 31's setup after the
+repair was not read from the final report, its functional session having ended at -9.6
+ps. None is kept: the trunk is off in the flow of record.

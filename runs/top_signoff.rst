@@ -428,3 +428,46 @@ figures above), drc on the same 284 windows included:
 
 The other four fifths of the die's drc windows were not drawn.
 
+
+make signoff
+============
+
+``make signoff`` was run once as one job, on a clean clone of commit ``09742b9`` in a
+folder of its own (``build`` empty at the start), 21:18 to 23:55 on 2026-12-24, four
+threads a tool. It rebuilt the slice from synthesis and the top from the slice's new
+views through GDS: the slice's views came out byte for byte those of the layout of
+record, and the top's ``6_final.odb`` and ``6_final.def`` byte for byte run 30's. It
+then ran both whole sign-offs and the project's own checks:
+
+::
+
+   SIGNOFF PASS stb_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
+   levels, goals, faults
+   SIGNOFF PASS stb_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   figures: ... power_mw=161.49 period_ns=0.833 setup_slack_ns=0.002382
+   hold_slack_ns=0.005761
+   signoff: FAIL in top-equiv
+
+The top's whole run took 105 minutes (drc 6,285 s into it, on its 284 windows) and read
+the same figures as the runs of record on run 30. ``lock`` was not applicable in that
+folder, since no locked limits lie beside it; ``signoff lock`` run in the checkout
+passes (LOCK PASS), and CI runs it on every landing. Every own check passed (floorplan,
+threshold voltage and layers, clock trees, routed-stage checks, four-state reset, scan
+shift through every chain, the slice's equivalence and flat timing in both modes and
+corners, func +2.0 ps setup at SS), except the top's equivalence: the proof read
+``6_final`` for the first time (CI had proved the top's route before the repair, the
+last stage it saved then), and that layout holds six RVT hold buffers
+(``HB1xp67``, ``HB2xp67``, ``HB4xp67``) that the repair after routing put in, while the
+proof read no RVT buffer library. The proof now reads every flavour's libraries and
+takes the fill stage's database as a saved stage; on the same build the top's
+``6_final`` then proves equivalent to the RTL, and the slice's proof and its fault case
+read as before. The whole target has not been run again since that change.
+
+The repair after routing used those hold buffers although the flow's cell list bars
+the ``xp`` sizes and the RVT flavour outside the clock gate (five SLVT ``HB1xp67`` too):
+its repair does not keep to that list. Sign-off passes with them; the list is not
+enforced on the repair, which is listed.
+
+A second draw of the top's drc windows (``signoff run signoff/stb_top.toml --only drc
+--seed 2``, on run 30) passed on its 284 windows in 3,796 s; how many windows the two
+draws share was not read.

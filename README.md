@@ -8,7 +8,7 @@ The picture shows the routed and repaired top (run 30) with the four slice abstr
 
 ## Status
 
-Both levels are routed at 833 ps and streamed to GDS. The slice, with its port budgets rebudgeted once from flat timing, passes its whole sign-off. The top (run 30) routes with no router violation; after its repair stages (timing, then slew on the nets over the limit) its whole sign-off passes (SIGNOFF PASS, 30 checks, electrical, ir and drc included), and its flow report and flat timing meet in every mode and corner. A first whole run of the top failed only `levels`, on a slice GDS rewritten with new time stamps; the slice was judged again and the top's second whole run passed (see the run record *Top sign-off runs*, section *Run 30*). `signoff/pending` lists no open miss. Open beyond sign-off: the top's clock trunk with symmetric taps is not built, `make signoff` has not been run as one job, and drc has checked the windows of one draw (a fifth of the die). The RTL is frozen at commit `581cfcc` (see the plan's RTL freeze section); from here on an RTL change needs a reason from a report, a review or a failing test.
+Both levels are routed at 833 ps and streamed to GDS. The slice, with its port budgets rebudgeted once from flat timing, passes its whole sign-off. The top (run 30) routes with no router violation; after its repair stages (timing, then slew on the nets over the limit) its whole sign-off passes (SIGNOFF PASS, 30 checks, electrical, ir and drc included), and its flow report and flat timing meet in every mode and corner. `make signoff` has been run once as one job from a clean clone of commit `09742b9`: it rebuilt run 30 byte for byte, both whole sign-offs passed (slice 27 checks, top 29, `lock` not applicable in that folder) and every own check passed but the top's equivalence, which read no RVT library for six hold buffers of the repair after routing; with that fixed the top's final layout proves equivalent on the same build, but the whole target has not been run again (see the run record *Top sign-off runs*, section *make signoff*). `signoff/pending` lists no open miss. The clock trunk of the plan's Clocking section is built by the flow with `TOP_CLOCK_TRUNK=1` (off by default): its four branches reach the slice pins within 2 ps and its balance step puts the slices' registers within 2 to 4 ps of the top's, but the repair after routing has not closed on it (runs 31 to 35, run record *Top clock trunk, trials*), so run 30, clocked by the tree builder alone, stays the layout of record. Also open: drc has checked the windows of two draws, 284 each, of the top's 1,419; the repair after routing varies strongly between close layouts and uses hold buffers outside the flow's cell list. The RTL is frozen at commit `581cfcc` (see the plan's RTL freeze section); from here on an RTL change needs a reason from a report, a review or a failing test.
 
 | area | state |
 |---|---|
@@ -17,8 +17,8 @@ Both levels are routed at 833 ps and streamed to GDS. The slice, with its port b
 | RTL | frozen at `581cfcc`, ENTRIES = 32, with the spine register on the drain buses |
 | testbench | twelve runs, all passing; coverage and mutants pass at both levels and run in CI |
 | slice layout | routed and streamed to GDS with 0 router violations |
-| top layout | routed with 0 router violations, repaired after routing (timing, then slew) and streamed to GDS (run 30, from commit `82f5ce7`) |
-| sign-off | slice: SIGNOFF PASS (27 checks); top: SIGNOFF PASS (30 checks, run 30), drc on the 284 windows it draws (a fifth of the die) |
+| top layout | routed with 0 router violations, repaired after routing (timing, then slew) and streamed to GDS (run 30, from commit `82f5ce7`); the clock trunk to the slices is built only with `TOP_CLOCK_TRUNK=1` (trials) |
+| sign-off | slice: SIGNOFF PASS (27 checks); top: SIGNOFF PASS (30 checks, run 30), drc passing on two draws of 284 windows; `make signoff` run once, failing only in the top's equivalence (fixed since, not run again) |
 
 ## Targets and measured results
 
@@ -29,6 +29,7 @@ Slack, power and drop that rest on the typical-only SRAM Liberty, or on slice vi
 | setup slack at SS, func, 833 ps | at least 0 | +27.7 ps (est.) | +2.4 ps sign-off, +2.0 ps flow report (est.) |
 | hold slack at FF | at least 0 | +5.4 ps (est.) | +5.8 ps sign-off, every mode (est.) |
 | flat timing across both levels | closes in every mode and corner | | closes: func +2.0 ps setup at SS, +0.5 ps hold at SS and +1.9 ps at FF; shift +0.5 ps hold; every path across a slice edge meets, worst +37.4 ps setup and +14.7 ps hold (est.) |
+| top clock to the slices | trunk with symmetric taps, top tree balanced to the slices' insertion delay | | not met in run 30: the tree builder's tree, slice pins within 3.7 ps, top registers 22 ps after the slices' in flat timing at SS (trunk trials: pins within 2 ps, balance 2 to 4 ps, repair not closed) |
 | router violations | 0 | 0 | 0 |
 | global route overflow | 0 | 0 after repair | 51,492 tracks (the detailed route ends clean) |
 | slew limit (320 ps at SS) | no pin over | met | met at SS, TT and FF (worst 309.8 ps at SS) |

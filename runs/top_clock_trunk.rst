@@ -126,6 +126,10 @@ ended at -9.5 ps. This is the repair's instability seen before between close lay
 cause is not found. Run 33, which closed, balanced the slices against their mean at an
 ideal edge, and so lies 18 ps off in flat timing and misses the flat check.
 
+With the trunk off (the default), the committed flow was run again in the same checkout
+from the floorplan through ``top-eco``: its ``6_1_fill.odb`` is byte for byte run 30's
+(+2.0 ps setup, +5.7 ps hold, shift hold +5.7 ps).
+
 Open
 ====
 

@@ -470,4 +470,26 @@ enforced on the repair, which is listed.
 
 A second draw of the top's drc windows (``signoff run signoff/stb_top.toml --only drc
 --seed 2``, on run 30) passed on its 284 windows in 3,796 s; how many windows the two
-draws share was not read.
+draws share was not read. A third draw (``--seed 3``, 3,916 s) failed:
+
+::
+
+   FAIL  drc          3 of 4 items passed, 3916 s
+           fail rule/V7.M7.EN.1: 6 of 'Min. enclosure of V7 by M7 on at least two
+           opposite sides : 11nm' at (17.04, 4.03) in stb_top, (13.97, 4.03) in stb_top,
+           (10.83, 1.02) in stb_top and 3 more; stock blocks have none
+
+The six markers lie at the south end of three VDD and three VSS M7 straps in the
+window at the die's south-west corner, on the V7 via arrays to the first VDD M8 strap
+(y 1.0 to 3.0 um) and the first VSS M8 strap (y 4.0 to 6.0 um). Read from run 30's
+database, 80 of the 139 M7 straps of each rail begin exactly at the lower edge of that
+M8 strap (the power grid generator trims a strap's end to its last via), so their
+last via's cuts stand flush with the strap's end; the other 59 of each rail run on
+below it. Run 28 moved the first M8 strap 2 um in from the edge for this rule (seen in
+run 19) and its drc draw passed, but the draws of runs 28 and 30 at the default seed and
+at seed 2 did not hold a window on those strap ends. Every such strap end is likely to
+break the rule (about 160 via arrays along the south edge); it is an open miss of the
+top's layout of record that its whole run at the default seed does not see. The fix
+(each trimmed M7 strap end carried past its last via by the enclosure, after the grid
+is built, or the grid built without the trim) changes the top's grid and needs the top
+to be built and signed off again; it has not been made.

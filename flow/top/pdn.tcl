@@ -38,7 +38,10 @@ add_pdn_stripe -grid top -layer M7 -width [expr {$strap / double($micron)}] \
 # the deck asks between wide M8 edges. The first strap's centre stands 2 um
 # from the die's south edge, so that it lies over the M7 straps and not past
 # their ends: a strap reaching the edge put the last cut of each M7 strap's
-# via array flush with its end (rule V7.M7.EN.1 in run 19).
+# via array flush with its end (rule V7.M7.EN.1 in run 19). The grid's trim
+# still ends 80 M7 straps of each rail at this strap's lower edge, flush with
+# their last via, which breaks the same rule (third drc draw of run 30); that
+# is open.
 set bump_pitch $::env(TOP_BUMP_PITCH)
 set pad $::env(TOP_BUMP_PAD)
 set bump_x [expr {($width - $bump_pitch * floor(($width - $pad) / $bump_pitch)) / 2}]

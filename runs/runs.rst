@@ -721,6 +721,16 @@ cells, with the global route repaired incrementally from run 8 on.
      - -
      - 0
      - -
+   * - 01:49
+     - Run 36, M7 supply strap ends carried past their last via, trunk off (not kept)
+     - top-final
+     - 6_1_fill
+     - -30.5 est.
+     - -
+     - +5.0 est.
+     - -
+     - 0
+     - -
 
 Run 10 drew each bump's supply pin on its strap, which removed the 111 "port not drawn"
 violations of run 9 and changed nothing else. Run 11 gave every slice's lookup lane pin a
@@ -764,4 +774,6 @@ Runs 31 to 35 built the clock trunk to the slices in a separate checkout, from t
 floorplan on, and are described in the run record *Top clock trunk, trials*. The times
 are those of each run's last log; run 31's setup after the
 repair was not read from the final report, its functional session having ended at -9.6
-ps. None is kept: the trunk is off in the flow of record.
+ps. None is kept: the trunk is off in the flow of record. Run 36 (the next morning)
+tried the fix of the drc miss of the third window draw and is described in the run
+record of the top's sign-off, section *make signoff*.

@@ -492,4 +492,13 @@ break the rule (about 160 via arrays along the south edge); it is an open miss o
 top's layout of record that its whole run at the default seed does not see. The fix
 (each trimmed M7 strap end carried past its last via by the enclosure, after the grid
 is built, or the grid built without the trim) changes the top's grid and needs the top
-to be built and signed off again; it has not been made.
+to be built and signed off again; it is not in the flow of record.
+
+Run 36 tried the first form in a separate checkout: a script run after the grid (with
+the bumps' hook, outside the repository) carried every M7 supply strap end that stood
+flush with a via array of its net 0.1 um past it (358 ends: the 160 south ends above,
+139 VSS north ends and 59 VDD south ends at the row rails), and the top was built from
+the floorplan through ``top-final`` with the trunk off. The same third draw
+(``--only drc --seed 3``, 2,140 s on eight cores) then passed on its 284 windows. The
+extension moved the placement, and the repair after routing ended at -30.5 ps setup and
++5.0 ps hold with no router violation, so the run is not kept.

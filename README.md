@@ -8,7 +8,7 @@ The picture shows the routed and repaired top (run 30) with the four slice abstr
 
 ## Status
 
-Both levels are routed at 833 ps and streamed to GDS. The slice, with its port budgets rebudgeted once from flat timing, passes its whole sign-off. The top (run 30) routes with no router violation; after its repair stages (timing, then slew on the nets over the limit) its whole sign-off passes (SIGNOFF PASS, 30 checks, electrical, ir and drc included), and its flow report and flat timing meet in every mode and corner. `make signoff` has been run once as one job from a clean clone of commit `09742b9`: it rebuilt run 30 byte for byte, both whole sign-offs passed (slice 27 checks, top 29, `lock` not applicable in that folder) and every own check passed but the top's equivalence, which read no RVT library for six hold buffers of the repair after routing; with that fixed the top's final layout proves equivalent on the same build, but the whole target has not been run again (see the run record *Top sign-off runs*, section *make signoff*). `signoff/pending` is empty, since both whole runs pass; the drc miss below is seen only by another draw of windows. The clock trunk of the plan's Clocking section is built by the flow with `TOP_CLOCK_TRUNK=1` (off by default): its four branches reach the slice pins within 2 ps and its balance step puts the slices' registers within 2 to 4 ps of the top's, but the repair after routing has not closed on it (runs 31 to 35, run record *Top clock trunk, trials*), so run 30, clocked by the tree builder alone, stays the layout of record. Also open: a third draw of the top's drc windows (`--seed 3`) fails V7.M7.EN.1 at the south ends of the M7 supply straps, where the grid trims them flush with their last via (6 markers in its window at the south-west corner; the default draw and a second passed, since none held such a window), a miss of the layout of record not yet fixed; the repair after routing varies strongly between close layouts and uses hold buffers outside the flow's cell list. The RTL is frozen at commit `581cfcc` (see the plan's RTL freeze section); from here on an RTL change needs a reason from a report, a review or a failing test.
+Both levels are routed at 833 ps and streamed to GDS. The slice, with its port budgets rebudgeted once from flat timing, passes its whole sign-off. The top (run 30) routes with no router violation; after its repair stages (timing, then slew on the nets over the limit) its whole sign-off passes (SIGNOFF PASS, 30 checks, electrical, ir and drc included), and its flow report and flat timing meet in every mode and corner. `make signoff` has been run once as one job from a clean clone of commit `09742b9`: it rebuilt run 30 byte for byte, both whole sign-offs passed (slice 27 checks, top 29, `lock` not applicable in that folder) and every own check passed but the top's equivalence, which read no RVT library for six hold buffers of the repair after routing; with that fixed the top's final layout proves equivalent on the same build, but the whole target has not been run again (see the run record *Top sign-off runs*, section *make signoff*). `signoff/pending` is empty, since both whole runs pass; the drc miss below is seen only by another draw of windows. The clock trunk of the plan's Clocking section is built by the flow with `TOP_CLOCK_TRUNK=1` (off by default): its four branches reach the slice pins within 2 ps and its balance step puts the slices' registers within 2 to 4 ps of the top's, but the repair after routing has not closed on it (runs 31 to 35, run record *Top clock trunk, trials*), so run 30, clocked by the tree builder alone, stays the layout of record. Also open: a third draw of the top's drc windows (`--seed 3`) fails V7.M7.EN.1 at the south ends of the M7 supply straps, where the grid trims them flush with their last via (6 markers in its window at the south-west corner; the default draw and a second passed, since none held such a window), a miss of the layout of record not yet fixed (a trial that carries those strap ends 0.1 um past their vias passed that draw, but its repair after routing ended at -30.5 ps); the repair after routing varies strongly between close layouts and uses hold buffers outside the flow's cell list. The RTL is frozen at commit `581cfcc` (see the plan's RTL freeze section); from here on an RTL change needs a reason from a report, a review or a failing test.
 
 | area | state |
 |---|---|

@@ -774,6 +774,6 @@ Runs 31 to 35 built the clock trunk to the slices in a separate checkout, from t
 floorplan on, and are described in the run record *Top clock trunk, trials*. The times
 are those of each run's last log; run 31's setup after the
 repair was not read from the final report, its functional session having ended at -9.6
-ps. None is kept: the trunk is off in the flow of record. Run 36 (the next morning)
+ps. None is kept: the trunk is off in the flow of record. Run 36 (01:49, after midnight)
 tried the fix of the drc miss of the third window draw and is described in the run
 record of the top's sign-off, section *make signoff*.

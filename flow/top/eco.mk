@@ -30,3 +30,10 @@ export TOP_LIMITS_NOISE      = 0.1
 # without (sign-off read +2.4 ps).
 export TOP_LIMITS_SETUP_ROUNDS = 2
 export TOP_LIMITS_SETUP_MARGIN = 4
+
+# Edits of the finished layout, sourced at the end of the shift session before the
+# database is written and the router checks it: the M7 supply strap ends that the
+# grid leaves flush with their last via are carried TOP_M7_END_EXTENSION um past
+# it (rule V7.M7.EN.1).
+export TOP_ECO_POST_TCL     = $(abspath flow/top/strap_ends.tcl)
+export TOP_M7_END_EXTENSION = 0.1

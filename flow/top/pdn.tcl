@@ -40,8 +40,9 @@ add_pdn_stripe -grid top -layer M7 -width [expr {$strap / double($micron)}] \
 # their ends: a strap reaching the edge put the last cut of each M7 strap's
 # via array flush with its end (rule V7.M7.EN.1 in run 19). The grid's trim
 # still ends 80 M7 straps of each rail at this strap's lower edge, flush with
-# their last via, which breaks the same rule (third drc draw of run 30); that
-# is open.
+# their last via, which breaks the same rule (third drc draw of run 30); the
+# repair stage carries those ends past their vias on the routed top
+# (strap_ends.tcl), where placement and routing no longer move.
 set bump_pitch $::env(TOP_BUMP_PITCH)
 set pad $::env(TOP_BUMP_PAD)
 set bump_x [expr {($width - $bump_pitch * floor(($width - $pad) / $bump_pitch)) / 2}]

@@ -55,7 +55,7 @@ $(eval $(call top_digest,cts,$(TOP_BUILD)/place.digest flow/top/pre_cts.tcl flow
 $(eval $(call top_digest,grt,$(TOP_BUILD)/cts.digest flow/top/grt_report.tcl,,$(TOP_BUILD)/cts.done))
 $(eval $(call top_digest,route,$(TOP_BUILD)/grt.digest flow/top/route_again.tcl flow/top/route_report.tcl \
   flow/top/stage_report.tcl,,$(TOP_BUILD)/grt.done))
-$(eval $(call top_digest,eco,$(TOP_BUILD)/route.digest flow/top/eco.mk flow/top/trunk_balance.tcl flow/top/slice_insertion.tcl tools/top_eco.tcl tools/top_limits.tcl flow/top/eco_report.tcl \
+$(eval $(call top_digest,eco,$(TOP_BUILD)/route.digest flow/top/eco.mk flow/top/strap_ends.tcl flow/top/trunk_balance.tcl flow/top/slice_insertion.tcl tools/top_eco.tcl tools/top_limits.tcl flow/top/eco_report.tcl \
   flow/top/stage_report.tcl $(TOP_SHIFT_SDC),,$(TOP_BUILD)/route.done))
 $(eval $(call top_digest,final,$(TOP_BUILD)/eco.digest flow/top/layer_rc.tcl $(SLICE_GDS),,$(TOP_BUILD)/eco.done))
 

@@ -45,5 +45,10 @@ repair_routed_timing -extract_args $extract -route_args $route -rounds $::env(TO
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+
+# the flow's edits of the finished layout, ahead of the router's check
+foreach script $::env(TOP_ECO_POST_TCL) {
+  source $script
+}
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 drt::check_drc -output_file $::env(REPORTS_DIR)/eco_drc.rpt

@@ -23,6 +23,9 @@ if {$mode eq "func"} {
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 
+# the flow's cell list, which the stock stages set themselves
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Take the fillers out, so that new and grown cells find room, and put them back
 # at the end.
 remove_fillers

@@ -26,6 +26,9 @@ load_design 5_4_eco_func.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 
+# the flow's cell list, which the stock stages set themselves
+set_dont_use $::env(DONT_USE_CELLS)
+
 foreach name {TOP_LIMITS_SHARE TOP_LIMITS_SE_STEP TOP_LIMITS_MIN_SLACK TOP_LIMITS_SLEW_LIMIT TOP_LIMITS_PASSES TOP_LIMITS_SETUP_AIM TOP_LIMITS_HOLD_AIM TOP_LIMITS_SETUP_ROUNDS TOP_LIMITS_NOISE TOP_LIMITS_SETUP_MARGIN} {
   if {![string is double -strict $::env($name)]} {
     error "top limits: $name is '$::env($name)', not a number"

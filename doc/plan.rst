@@ -1126,14 +1126,18 @@ than they route. The port budgets count from the mean arrival at the top's
 registers.
 
 The flow builds this trunk with ``TOP_CLOCK_TRUNK=1``; it is off by default,
-and the layout of record (run 30) is clocked by the tree builder alone, the
-slices included. There the four slice pins lie within 3.7 ps of each other
-on branches of the builder's tree, and in flat timing the top's registers
-lie about 22 ps after the slices' (mean 407.0 ps against 381.8 to 387.8 ps
-at SS). In runs 34 and 35 the trunk's balance step put the two within 3.8
+and the layout of record (run 37, on run 30's clock tree) is clocked by the tree
+builder alone, the slices included. In run 30 the four slice pins lie within
+3.7 ps of each other on branches of the builder's tree, and in flat timing
+the top's registers lie about 22 ps after the slices' (mean 407.0 ps against
+381.8 to 387.8 ps at SS); in run 37 the project's clock check reads the four
+pins at 188.7 to 194.7 ps at SS, after the repair stage's edits. In runs 34 and 35 the trunk's balance step put the two within 3.8
 and 1.9 ps of each other by its own count (not read in flat timing), but the
 repair after routing has not yet closed on a trunk so balanced (see the run
-record *Top clock trunk, trials*).
+record *Top clock trunk, trials*; in runs 38 to 40 the misses lay on the
+paths from the spine's drain registers to the L1 output registers of banks 0
+and 7, which the top's register tree, built without the slice pins, clocks
+before the spine registers that feed them).
 
 Inside the slice the macro clock pins hang on the register tree, next to the
 registers that drive and capture them. Clock gating uses ICG cells through

@@ -731,6 +731,48 @@ cells, with the global route repaired incrementally from run 8 on.
      - -
      - 0
      - -
+   * - 03:45
+     - Run 37, run 30's flow with the flow's cell list in the repair and the M7 strap
+       ends carried past their vias after it
+     - top-final
+     - 6_1_fill
+     - +1.0 est.
+     - 0.0
+     - +5.7 est.
+     - -
+     - 0
+     - 87,187
+   * - 03:40
+     - Run 38, trunk on the flow of run 37 without the cell list fix, eight functional
+       rounds (not kept)
+     - top-eco
+     - 6_1_fill
+     - -6.5 est.
+     - -23.4
+     - +5.2 est.
+     - -
+     - 0
+     - -
+   * - 04:00
+     - Run 39, run 38's route repaired with the flow's cell list (not kept)
+     - top-eco
+     - 6_1_fill
+     - -27.5 est.
+     - -97.4
+     - +5.2 est.
+     - -
+     - 0
+     - -
+   * - 04:25
+     - Run 40, as run 39 with six setup rounds in the slew session (not kept)
+     - top-eco
+     - 6_1_fill
+     - -27.5 est.
+     - -97.4
+     - +5.2 est.
+     - -
+     - 0
+     - -
 
 Run 10 drew each bump's supply pin on its strap, which removed the 111 "port not drawn"
 violations of run 9 and changed nothing else. Run 11 gave every slice's lookup lane pin a
@@ -763,7 +805,7 @@ run 28's repaired route (``5_4_eco_func.odb``), with scripts outside the reposit
 call the flow's stage commands, and run 30 is the committed flow from the floorplan on,
 which repeated run 28 exactly up to that stage. They are described in the run record of
 the top's limits, supply and port rebudget (section *Slew repair after routing*). Trial
-B's cell count was not read. Run 30 is the layout of record.
+B's cell count was not read. Run 30 was the layout of record until run 37.
 
 ``make signoff`` rebuilt both levels from a clean checkout of commit ``09742b9`` (the
 slice from synthesis, the top from the slice's new views): the top's ``6_final.odb``
@@ -777,3 +819,8 @@ repair was not read from the final report, its functional session having ended a
 ps. None is kept: the trunk is off in the flow of record. Run 36 (01:49, after midnight)
 tried the fix of the drc miss of the third window draw and is described in the run
 record of the top's sign-off, section *make signoff*.
+
+Runs 37 to 40 were made on 2026-12-25. Run 37 is the layout of record; it and the
+trial before it on a copy of run 30's route are described in the run record of the
+top's sign-off (section *Run 37*). Runs 38 to 40 built the trunk on run 37's flow and
+are described in the run record *Top clock trunk, trials*.

@@ -7,8 +7,9 @@ linked to a folder of its own, on four threads, from the synthesized top and the
 of run 30 (the slice rebuilt from a clean checkout, byte for byte the same views). Each
 ran ``make top-eco`` and, where named, ``make top-final``, ``top-check-clock`` and
 ``flat-timing``. Slack is the flow's own report after the repair stage, on extracted
-wires, setup at SS and hold at FF. None of them is the layout of record: run 30 stays
-it, and the trunk is built only with ``TOP_CLOCK_TRUNK=1`` (off by default).
+wires, setup at SS and hold at FF. None of them is the layout of record: run 30 stayed
+it, and then run 37 (trunk off as well); the trunk is built only with
+``TOP_CLOCK_TRUNK=1`` (off by default).
 
 What run 30 has
 ===============
@@ -106,6 +107,25 @@ Runs
      - slices 1.9 ps late
      - 0
      - -11.2 ps setup, 0.0 ps hold; shift hold 0.0 ps
+   * - 38
+     - As run 34, from the flow of run 37 (M7 strap ends), with 8 rounds in the
+       functional session (``TOP_ECO_ROUNDS=8``)
+     - 0, 2
+     - slices 3.8 ps late
+     - 0
+     - -6.5 ps setup, +5.2 ps hold; shift hold +5.2 ps
+   * - 39
+     - Run 38's route, the repair sessions with the flow's cell list, 4 rounds
+     - 0, 2
+     - slices 3.8 ps late
+     - 0
+     - -27.5 ps setup, +5.2 ps hold; shift hold +5.2 ps
+   * - 40
+     - As run 39, with 6 setup rounds in the slew session (``TOP_LIMITS_SETUP_ROUNDS=6``)
+     - 0, 2
+     - slices 3.8 ps late
+     - 0
+     - -27.5 ps setup, +5.2 ps hold (as run 39)
 
 Run 33's flat timing (``make flat-timing``) met hold in every mode and corner and every
 path across a slice edge (worst crossing +55.2 ps setup at SS, +5.6 ps hold at FF,
@@ -126,6 +146,31 @@ ended at -9.5 ps. This is the repair's instability seen before between close lay
 cause is not found. Run 33, which closed, balanced the slices against their mean at an
 ideal edge, and so lies 18 ps off in flat timing and misses the flat check.
 
+Runs 38 to 40 were made on 2026-12-25 in a separate clone with ``build`` linked to the
+folder of runs 31 to 36, on four threads, from the flow of run 37 (the M7 strap ends
+carried past their vias on the routed top; see the run record *Top sign-off runs*,
+section *Run 37*) with ``TOP_CLOCK_TRUNK=1``. Run 38 routed with no violation (setup
+-90.8 ps before the repair, against -81.9 ps with the trunk off). Its functional
+session made seven rounds and took every one back (two because most of their cells
+did not route, four for too little gain, one for a check it lost), and the last setup rounds of the slew
+session, on the full extraction, took it from -89.9 to -4.9 ps in one round. Run 39
+repaired run 38's route with the flow's cell list set in the repair sessions (the fix
+of run 37): its three functional rounds were taken back again, and the slew session's
+setup round reached -25.6 ps. Run 40 gave that session six rounds in place of two;
+its second and third rounds were taken back for too little gain, and it ended where
+run 39 did. The paths left are inside the top, from the spine's drain registers to the
+L1 output registers of banks 0 and 7. In run 40 the worst (``g_spine[2]`` drain data
+bit 465 to bank 0's ``l1_data[465]``, -27.5 ps) launches at 406.6 ps of clock and
+captures at 333.9 ps in the timer (late and early arrivals, derates included, 10.3 ps
+given back for the shared part of the tree). The project's clock check on run 40
+reads the two registers at 376.9 and 362.9 ps, so the top's own register tree, built
+without the slice pins, clocks this bank register 14 ps before the spine register that
+feeds it; in run 37 (trunk off) it clocks it 6.7 ps after (401.2 and 407.9 ps). Run 40's
+register tree is tighter over all (354.6 to 383.6 ps, 29.0 ps, against 392.8 to 436.4
+ps in run 37), and the four slice pins lie within 4.1 ps (172.4 to 176.5 ps). The
+register tree's arrivals on the spine-to-bank paths, not the trunk's balance, are the
+next thing to mend; that was not tried.
+
 With the trunk off (the default), the committed flow was run again in the same checkout
 from the floorplan through ``top-eco``: its ``6_1_fill.odb`` is byte for byte run 30's
 (+2.0 ps setup, +5.7 ps hold, shift hold +5.7 ps).
@@ -134,5 +179,8 @@ Open
 ====
 
 - The trunk stays off in the flow of record until a run closes the repair after routing
-  with the slices balanced by transition and passes flat timing and sign-off.
-- Cell counts of runs 31 to 35 were not read.
+  with the slices balanced by transition and passes flat timing and sign-off. In runs
+  38 to 40 the misses lay on paths from the spine's drain registers to the L1 output
+  registers of banks 0 and 7, which the top's own register tree clocks before the spine
+  registers (14 ps on the worst), where run 37's tree clocks them after.
+- Cell counts of runs 31 to 35 and 38 to 40 were not read.

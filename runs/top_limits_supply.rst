@@ -124,7 +124,7 @@ differs from run 23 by one M8 offset, which the signal route does not use, and e
 ps worse. This weakness is open; its cause, beyond that the repair's rounds either route
 or are taken back whole, was not found.
 
-Run 28 is the layout of record. Its sign-off and flat timing are in the run record of
+Run 28 was then the layout of record (run 30 and later run 37 followed it). Its sign-off and flat timing are in the run record of
 the top's sign-off.
 
 Supply

@@ -502,3 +502,104 @@ the floorplan through ``top-final`` with the trunk off. The same third draw
 (``--only drc --seed 3``, 2,140 s on eight cores) then passed on its 284 windows. The
 extension moved the placement, and the repair after routing ended at -30.5 ps setup and
 +5.0 ps hold with no router violation, so the run is not kept.
+
+
+Run 37
+======
+
+Run 37 is the committed flow of commit ``ffb402a`` with the trunk off, built in the
+checkout's own build folder on four threads from the floorplan through ``top-final``
+(03:08 to 03:45 on 2026-12-25). Two changes from run 30 lie in the repair stage after
+routing, and nothing before it changed:
+
+- The repair sessions set the flow's cell list (``set_dont_use``), which the stock
+  stages set for themselves and the project's sessions had left out. Run 30's hold
+  buffers of the barred ``xp`` sizes (six RVT, five SLVT) are gone: the 20 RVT cells of
+  run 37 are its clock gates.
+- At the end of the shift session, ``flow/top/strap_ends.tcl`` carries each M7 supply
+  strap end that stands flush with a V6 or V7 via array of its net 0.1 um on along its
+  track: 358 ends, the 160 south ends of the third draw's miss (80 a rail, at the first
+  VDD and VSS M8 straps), 59 VDD ends at the south row rail and 139 VSS ends at the
+  north row rail. The router's check that follows reads 0 violations. Placement and
+  routing stay those that the repair closed, unlike run 36, which carried the ends in
+  the grid step and moved the whole layout.
+
+Before the run, the two changes were tried by hand on a copy of run 30's route (from
+the clean-clone build of ``09742b9``), with the stage's sessions; that trial's
+``6_1_fill.odb`` is byte for byte run 37's. Run 37 routed as run 30 (setup -81.9 ps before
+the repair). Its functional session kept its first round (-82.9 ps, where run 30 took
+its first back) and closed in its second (+2.2 ps); the slew session's setup rounds
+ended at +4.9 ps, and the flow's report of the repaired top reads +1.0 ps setup and +5.7
+ps hold, shift hold +5.7 ps, with 0 router violations. It has 87,187 cells (LVT 79,009,
+SLVT 8,158, 9.4%; RVT 20), against 86,988 in run 30.
+
+The project's checks on run 37 (03:46 to 03:49): the routed-stage check passes
+(+1.0 / +5.7 ps, 0 violations); SLVT share and layers pass (signals end at M7); the clock
+check passes (registers 392.8 to 436.4 ps at SS, the four slice clock pins 188.7 to
+194.7 ps); the top's ``6_final`` proves equivalent to the RTL; flat timing passes in
+both modes and corners:
+
+::
+
+   func slow setup wns 1.0 tns 0.0
+   func slow hold wns 0.6 tns 0.0
+   func slow setup crossing 39.8 u_slice2 lookup0_data in
+   func fast hold wns 1.9 tns 0.0
+   func fast hold crossing 14.7 u_slice1 drain_mask out
+   shift slow hold wns 0.6 tns 0.0
+   shift fast hold wns 1.9 tns 0.0
+
+The drc draws that failed and passed on run 30 were drawn on run 37 in the checkout
+(``signoff run signoff/stb_top.toml --only drc --seed N -j 4``, 03:46 to 04:50, the
+two at once):
+
+::
+
+   --seed 2   PASS  drc   3 of 3 items passed, 3783 s
+   --seed 3   PASS  drc   3 of 3 items passed, 3750 s
+              note: the deck ran on 284 of the die's 1419 windows; --seed draws others
+
+The third draw, which held six V7.M7.EN.1 markers at the strap ends in its south-west
+window on run 30, finds none on run 37. How many windows the draws share was not read.
+
+In the checkout, a ``make handoff`` started after these checks ran the slice's flow again
+from its synthesis, since that build folder's slice stamps were made before the stamps
+stopped naming the checkout's path, and then the top's stages from the tree on (the tree
+stage's digest now reads the slice's insertion table, which that folder's old slice
+views lacked). The slice's layout, LEF and Liberty came out byte for byte those of the
+clean-clone build below, its GDS with new time stamps. The target was stopped in the
+top's repair stage; the top's ``6_final`` files of run 37, which the checks above and the
+drc draws read, were not rewritten. The hand-off views of run 37 are written from the
+clean-clone build (below), not from that folder.
+
+``make signoff SIGNOFF_CORES=8`` was run as one job from a clean clone of commit
+``ffb402a`` (03:31 to 05:00). It rebuilt the slice from synthesis and the top from its
+synthesis through ``top-final``; the top's ``6_1_fill.odb`` is byte for byte run 37's.
+The slice's whole run passed:
+
+::
+
+   SIGNOFF PASS stb_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
+   levels, goals, faults
+
+The top's whole run was killed by the kernel's out-of-memory killer at 04:31, 306 s in
+(its process held 12 GB; two drc draws, a trunk trial and a run of the figure checks
+shared the machine). The target went on, as it is written to: every own check passed
+(routed-stage checks of both levels, floorplan, threshold voltage and layers, clock trees,
+equivalence of both levels' final layouts, four-state reset, scan shift and flat timing,
+with the figures above), and it ended ``signoff: FAIL in sign-off:stb_top``.
+
+The top's figures for the record were then written by a run of the checks that give them
+(``--only slack,power,ir,levels,placement,routing,size,exceptions,constrained,bench -j 3
+--record``, 04:22 to 05:13, in the clone after the slice's run), so that the whole run's
+``record`` check compares run 37's figures and not run 30's:
+
+::
+
+   SIGNOFF PARTIAL stb_top (not signed off): 10 passed; not applicable: record
+   figures: ... cell_area_um2=11080 wire_length_um=3.0592e+06 power_mw=161.55
+   period_ns=0.833 setup_slack_ns=0.003074 hold_slack_ns=0.004958
+
+Slack is +3.1 ps setup (``g_spine[0]`` drain check bit 0 to bank 7's ``l1_check[0]``, at
+SS) and +5.0 ps hold; the drop is VDD 0.97% and VSS 1.41%, as in run 30; power 161.6 mW
+(est.), the four slices counted with their own run's 27.09 mW each.

@@ -603,3 +603,27 @@ The top's figures for the record were then written by a run of the checks that g
 Slack is +3.1 ps setup (``g_spine[0]`` drain check bit 0 to bank 7's ``l1_check[0]``, at
 SS) and +5.0 ps hold; the drop is VDD 0.97% and VSS 1.41%, as in run 30; power 161.6 mW
 (est.), the four slices counted with their own run's 27.09 mW each.
+
+The top's whole run was then started again on its own in the clone, on the same build
+(``signoff run signoff/stb_top.toml -j 8 --out build/signoff/stb_top``, 05:05 to 05:58),
+and passed:
+
+::
+
+   PASS  electrical   13 of 13 items passed, 941 s
+   PASS  slack        45 of 45 items passed, 942 s
+   PASS  ir           2 of 2 items passed, 1929 s
+   PASS  lvs          7 of 7 items passed, 2396 s
+   PASS  drc          3 of 3 items passed, 3173 s
+           note: the deck ran on 284 of the die's 1419 windows; --seed draws others
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS stb_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+No pin is over its slew or load limit in any mode or corner (worst slew 309.8 ps at SS on
+``u_slice0/lookup1_mask[63]``, against 319.5 ps). ``lock`` is not applicable in that
+folder; ``signoff lock`` in the checkout passes. With the default draw, three draws of
+284 windows have now passed on run 37 (default, seeds 2 and 3); the rest of the die's
+1,419 windows was not drawn.
+
+``make handoff`` in the clone then wrote the 15 hand-off views of run 37 (06:04 to
+06:10) from that build, running no stage again.

@@ -621,9 +621,26 @@ and passed:
 
 No pin is over its slew or load limit in any mode or corner (worst slew 309.8 ps at SS on
 ``u_slice0/lookup1_mask[63]``, against 319.5 ps). ``lock`` is not applicable in that
-folder; ``signoff lock`` in the checkout passes. With the default draw, three draws of
-284 windows have now passed on run 37 (default, seeds 2 and 3); the rest of the die's
-1,419 windows was not drawn.
+folder; ``signoff lock`` in the checkout passes. Two more draws were made on run 37 in
+the checkout while the clone's runs went on (``--seed 4``, 05:20 to 06:17, 3,404 s on four
+cores; ``--seed 5``, 06:26 to 07:38, 4,300 s on three): both pass. Five draws of 284
+windows have passed on run 37 (the default and seeds 2 to 5); how many windows they
+share was not read, and windows that no draw held were not checked.
 
 ``make handoff`` in the clone then wrote the 15 hand-off views of run 37 (06:04 to
 06:10) from that build, running no stage again.
+
+``make signoff SIGNOFF_CORES=8`` was then run a second time in the same clone (06:11 to
+07:19), the working copy holding only the figures of the record run above. Every stage
+of both levels was up to date and none ran again; both whole runs and every own check
+passed:
+
+::
+
+   SIGNOFF PASS stb_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
+   levels, goals, faults
+   SIGNOFF PASS stb_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   signoff: every level signed off, every own check passed
+
+A clean-clone trial of ``.ci/run`` on commit ``14e08fb`` passed meanwhile (06:11 to
+06:46, ``ci: done``).

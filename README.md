@@ -8,7 +8,7 @@ The picture shows the routed and repaired top (run 37) with the four slice abstr
 
 ## Status
 
-Both levels are routed at 833 ps and streamed to GDS. The slice, with its port budgets rebudgeted once from flat timing, passes its whole sign-off. The top of record is run 37: run 30's placement, clock tree and route (the trunk off), repaired after routing with the flow's cell list (the repair sessions had not set it, and put in barred hold buffers in run 30) and with the M7 supply strap ends that the grid leaves flush with their last via carried 0.1 um past it on the routed top (rule V7.M7.EN.1, which a third draw of drc windows found on run 30). It routes with no router violation, its flow report reads +1.0 ps setup and +5.7 ps hold, and flat timing meets in every mode and corner. `make signoff` was run as one job from a clean clone of commit `ffb402a` (see the run record *Top sign-off runs*, section *Run 37*): it rebuilt both levels to GDS, the slice's whole sign-off passed, every own check passed, and the top's whole run was stopped by the machine's out-of-memory killer while other runs shared the machine. That whole run then passed alone on the same build (SIGNOFF PASS, 29 checks, electrical, ir, lvs and drc included; `lock` not applicable in that folder, LOCK PASS in the checkout), and `make signoff` run again in the same clone, with every stage up to date, ended `signoff: every level signed off, every own check passed`. The drc check has drawn five sets of 284 of the top's 1,419 windows on run 37 (the default and `--seed 2` to `--seed 5`, seed 3 being the draw that failed on run 30); all pass. How many windows the draws share was not read, and windows no draw held were not checked. `signoff/pending` is empty. The clock trunk of the plan's Clocking section is built by the flow with `TOP_CLOCK_TRUNK=1` (off by default), but the repair after routing has not closed on it (runs 31 to 35 and 38 to 40, run record *Top clock trunk, trials*: the last three end at -6.5 and -27.5 ps on paths from the spine registers to the far L1 banks), so the layout of record is clocked by the tree builder alone. The RTL is frozen at commit `581cfcc` (see the plan's RTL freeze section); from here on an RTL change needs a reason from a report, a review or a failing test.
+Both levels are routed at 833 ps and streamed to GDS. The slice, with its port budgets rebudgeted once from flat timing, passes its whole sign-off. The top of record is run 37: run 30's placement, clock tree and route (the trunk off), repaired after routing with the flow's cell list (the repair sessions had not set it, and put in barred hold buffers in run 30) and with the M7 supply strap ends that the grid leaves flush with their last via carried 0.1 um past it on the routed top (rule V7.M7.EN.1, which a third draw of drc windows found on run 30). It routes with no router violation, its flow report reads +1.0 ps setup and +5.7 ps hold, and flat timing meets in every mode and corner. `make signoff` was run as one job from a clean clone of commit `ffb402a` (see the run record *Top sign-off runs*, section *Run 37*): it rebuilt both levels to GDS, the slice's whole sign-off passed, every own check passed, and the top's whole run was stopped by the machine's out-of-memory killer while other runs shared the machine. That whole run then passed alone on the same build (SIGNOFF PASS, 29 checks, electrical, ir, lvs and drc included; `lock` not applicable in that folder, LOCK PASS in the checkout), and `make signoff` run again in the same clone, with every stage up to date, ended `signoff: every level signed off, every own check passed`. The drc check has drawn five sets of 284 of the top's 1,419 windows on run 37 (the default and `--seed 2` to `--seed 5`, seed 3 being the draw that failed on run 30); all pass. How many windows the draws share was not read, and windows no draw held were not checked. `signoff/pending` is empty. The clock trunk of the plan's Clocking section is built by the flow with `TOP_CLOCK_TRUNK=1` (off by default), but the repair after routing has not closed on it (runs 31 to 35 and 38 to 40, run record *Top clock trunk, trials*: the last three end at -6.5 and -27.5 ps on paths from the spine registers to the far L1 banks), so the layout of record is clocked by the tree builder alone. The repair after routing still takes back rounds whose edits do not route (every functional round of runs 38 to 40), and its outcome varies between close layouts; the cause is not found. The RTL is frozen at commit `581cfcc` (see the plan's RTL freeze section); from here on an RTL change needs a reason from a report, a review or a failing test.
 
 | area | state |
 |---|---|

@@ -117,6 +117,13 @@ export TOP_TRUNK_MATCH  = 1
 # the most rounds of adding or taking out stages
 export TOP_TRUNK_STAGE_GUESS    = 15
 export TOP_TRUNK_BALANCE_ROUNDS = 3
+# with the trunk, the line registers of the banks at the die's ends are clocked
+# after the spine's drain registers (line_clock_delay.tcl), by this aim in ps
+# at the slow corner
+export TOP_LINE_DELAY_BANKS       = 0 7
+export TOP_LINE_DELAY_BUFFER      = BUFx4f_ASAP7_75t_L
+export TOP_LINE_CLOCK_AFTER_SPINE = 30
+export TOP_LINE_MAX_DELAY_STAGES  = 4
 export HOLD_SLACK_MARGIN = 10
 
 # routing

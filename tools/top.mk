@@ -50,7 +50,7 @@ $(eval $(call top_digest,floorplan,$(TOP_BUILD)/synth/stb_top.v $(TOP_SDC) $(TOP
 $(eval $(call top_digest,place,$(TOP_BUILD)/floorplan.digest flow/top/post_global_place.tcl flow/top/lane_taps.tcl \
   flow/top/scan_stitch.tcl flow/top/scan_mode.tcl flow/top/scan_enable_tree.tcl flow/top/place_report.tcl \
   flow/top/stage_report.tcl scripts/write_def.tcl,,$(TOP_BUILD)/floorplan.done))
-$(eval $(call top_digest,cts,$(TOP_BUILD)/place.digest flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/clock_trunk.tcl flow/top/slice_insertion.tcl tools/trunk_routing.tcl \
+$(eval $(call top_digest,cts,$(TOP_BUILD)/place.digest flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/line_clock_delay.tcl flow/top/clock_trunk.tcl flow/top/slice_insertion.tcl tools/trunk_routing.tcl \
   flow/top/cts_report.tcl $(SLICE_INSERTION_SLOW),trunk $(TOP_CLOCK_TRUNK) $(TOP_TRUNK_CTS_TRANSITION),$(TOP_BUILD)/place.done))
 $(eval $(call top_digest,grt,$(TOP_BUILD)/cts.digest flow/top/grt_report.tcl,,$(TOP_BUILD)/cts.done))
 $(eval $(call top_digest,route,$(TOP_BUILD)/grt.digest flow/top/route_again.tcl flow/top/route_report.tcl \

@@ -99,7 +99,7 @@ export TOP_SE_UPPER_BUFFER = BUFx12f_ASAP7_75t_L
 # clock tree: with TOP_CLOCK_TRUNK at 1, the tree builder builds the register
 # tree alone, and the trunk to the slices is built after it (see the plan's
 # Clocking section); at 0, the tree builder clocks the slices too
-export TOP_CLOCK_TRUNK ?= 0
+export TOP_CLOCK_TRUNK ?= 1
 export SKIP_CTS_REPAIR_TIMING = 1
 ifeq ($(TOP_CLOCK_TRUNK),1)
 export PRE_CTS_TCL    = $(TOP_FLOW)/pre_cts.tcl

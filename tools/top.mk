@@ -17,7 +17,7 @@ SLICE_GDS      ?= build/slice/results/asap7/stb_slice/base/6_final.gds
 SLICE_INSERTION_SLOW ?= build/slice/abstract/stb_slice_slow.insertion
 # the clock trunk to the slices (flow/top/config.mk): 1 builds it, 0 leaves the
 # slices on the tree builder's tree
-TOP_CLOCK_TRUNK ?= 0
+TOP_CLOCK_TRUNK ?= 1
 
 # The platform sets its own list over the design's, so the full list goes on
 # the command line. DFFHQx4 has no scan twin, and RVT is read for the ICG alone.

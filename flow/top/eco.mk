@@ -21,13 +21,16 @@ export TOP_LIMITS_BUFFER     = BUFx6f_ASAP7_75t_L
 export TOP_LIMITS_MIN_SLACK  = 20
 export TOP_LIMITS_SETUP_AIM  = 1
 export TOP_LIMITS_HOLD_AIM   = $(TOP_ECO_HOLD_MARGIN)
+# hold that a trial may leave, since the rounds after the trials repair hold to
+# the aim
+export TOP_LIMITS_TRIAL_HOLD = 1
 export TOP_LIMITS_PASSES     = 2
 export TOP_LIMITS_NOISE      = 0.1
-# Then rounds of setup repair on the full extraction, to the margin (ps); 0
-# rounds skips them. The margin keeps 4 ps in hand for the filler cells that the
-# shift session places after this stage: with them in place, the flow's
-# extraction of a top repaired from run 28's route read 3.2 ps less setup than
-# without (sign-off read +2.4 ps).
+# Before and after the trials, rounds of setup repair on the full extraction, to
+# the margin (ps), and of hold to its aim; 0 rounds skips them. The margin keeps
+# 4 ps in hand for the filler cells that the shift session places after this
+# stage: with them in place, the flow's extraction of a top repaired from run
+# 28's route read 3.2 ps less setup than without (sign-off read +2.4 ps).
 export TOP_LIMITS_SETUP_ROUNDS = 2
 export TOP_LIMITS_SETUP_MARGIN = 4
 

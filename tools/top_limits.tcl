@@ -15,11 +15,17 @@
 #
 # Each group of edits is placed, routed and extracted in a trial of its own. It
 # is taken back if it leaves router violations, or takes setup below
-# TOP_LIMITS_SETUP_AIM or hold below TOP_LIMITS_HOLD_AIM (or below where they
+# TOP_LIMITS_SETUP_AIM or hold below TOP_LIMITS_TRIAL_HOLD (or below where they
 # stood before the trial, if that is lower), less TOP_LIMITS_NOISE: a trial on
 # the scan enable tree, which timing holds constant, moves slack by about a
 # thousandth of a ps through its neighbours alone. The passes repeat on the pins still over, up to
 # TOP_LIMITS_PASSES.
+#
+# Setup is brought to TOP_LIMITS_SETUP_MARGIN before the trials as well as after
+# them, so that a trial's small cost in setup does not take it back: in run 41
+# the functional session ended at +1.2 ps, and every trial on data nets was
+# taken back at +0.6 ps. A trial may leave hold down to TOP_LIMITS_TRIAL_HOLD,
+# since the rounds after the trials repair hold to TOP_LIMITS_HOLD_AIM.
 set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_func.odb 5_route.sdc
@@ -29,7 +35,7 @@ source $::env(SET_RC_TCL)
 # the flow's cell list, which the stock stages set themselves
 set_dont_use $::env(DONT_USE_CELLS)
 
-foreach name {TOP_LIMITS_SHARE TOP_LIMITS_SE_STEP TOP_LIMITS_MIN_SLACK TOP_LIMITS_SLEW_LIMIT TOP_LIMITS_PASSES TOP_LIMITS_SETUP_AIM TOP_LIMITS_HOLD_AIM TOP_LIMITS_SETUP_ROUNDS TOP_LIMITS_NOISE TOP_LIMITS_SETUP_MARGIN} {
+foreach name {TOP_LIMITS_SHARE TOP_LIMITS_SE_STEP TOP_LIMITS_MIN_SLACK TOP_LIMITS_SLEW_LIMIT TOP_LIMITS_PASSES TOP_LIMITS_SETUP_AIM TOP_LIMITS_HOLD_AIM TOP_LIMITS_TRIAL_HOLD TOP_LIMITS_SETUP_ROUNDS TOP_LIMITS_NOISE TOP_LIMITS_SETUP_MARGIN} {
   if {![string is double -strict $::env($name)]} {
     error "top limits: $name is '$::env($name)', not a number"
   }
@@ -219,6 +225,24 @@ proc data_edits {critical} {
   return $made
 }
 
+# Repair setup to TOP_LIMITS_SETUP_MARGIN on the full extraction, and hold to
+# TOP_LIMITS_HOLD_AIM, in rounds that are each routed and taken back if they do
+# not gain.
+proc repair_to_margins {label} {
+  if {$::env(TOP_LIMITS_SETUP_ROUNDS) == 0} {
+    return
+  }
+  extract_parasitics -for_timing {*}$::extract -exact
+  lassign [timing_now] setup hold
+  puts "top limits: $label, full extraction, setup [format %.1f $setup], hold [format %.1f $hold]"
+  if {$setup < $::env(TOP_LIMITS_SETUP_MARGIN) || $hold < $::env(TOP_LIMITS_HOLD_AIM)} {
+    repair_routed_timing -extract_args [concat $::extract -exact] -route_args $::route \
+      -rounds $::env(TOP_LIMITS_SETUP_ROUNDS) -setup_margin $::env(TOP_LIMITS_SETUP_MARGIN) \
+      -hold_margin $::env(TOP_LIMITS_HOLD_AIM) -skip_design -all_gains
+  }
+}
+
+repair_to_margins "before the trials"
 extract_parasitics -for_timing {*}$extract
 lassign [timing_now] setup_before hold_before
 puts "top limits: before, setup [format %.1f $setup_before], hold [format %.1f $hold_before]"
@@ -252,7 +276,7 @@ for {set pass 1} {$pass <= $::env(TOP_LIMITS_PASSES)} {incr pass} {
     set setup [dict get $result setup]
     set hold [dict get $result hold]
     set setup_aim [expr {min($::env(TOP_LIMITS_SETUP_AIM), [dict get $state setup]) - $::env(TOP_LIMITS_NOISE)}]
-    set hold_aim [expr {min($::env(TOP_LIMITS_HOLD_AIM), [dict get $state hold]) - $::env(TOP_LIMITS_NOISE)}]
+    set hold_aim [expr {min($::env(TOP_LIMITS_TRIAL_HOLD), [dict get $state hold]) - $::env(TOP_LIMITS_NOISE)}]
     if {$violations > 0 || $setup < $setup_aim || $hold < $hold_aim} {
       end_trial -undo
       puts "top limits: pass $pass, $label taken back (violations $violations, setup [format %.1f $setup] against [format %.1f $setup_aim], hold [format %.1f $hold] against [format %.1f $hold_aim])"
@@ -268,18 +292,8 @@ global_route -end_incremental
 # The repair's own rounds judge setup on a selective extraction, which read
 # about 3 ps better than the full one of the stage report on the top, and the
 # filler cells that the shift session places cost the flow's extraction about
-# 3 ps more. Repair setup to TOP_LIMITS_SETUP_MARGIN on the full extraction, in
-# rounds that are each routed and taken back if they do not gain.
-if {$::env(TOP_LIMITS_SETUP_ROUNDS) > 0} {
-  extract_parasitics -for_timing {*}$extract -exact
-  lassign [timing_now] setup hold
-  puts "top limits: full extraction, setup [format %.1f $setup], hold [format %.1f $hold]"
-  if {$setup < $::env(TOP_LIMITS_SETUP_MARGIN)} {
-    repair_routed_timing -extract_args [concat $extract -exact] -route_args $route \
-      -rounds $::env(TOP_LIMITS_SETUP_ROUNDS) -setup_margin $::env(TOP_LIMITS_SETUP_MARGIN) \
-      -hold_margin $::env(TOP_LIMITS_HOLD_AIM) -skip_design -all_gains
-  }
-}
+# 3 ps more; hence the margin on the full extraction.
+repair_to_margins "after the trials"
 
 extract_parasitics -for_timing {*}$extract -exact
 set after [slew_violators 1.0 $::env(REPORTS_DIR)/limits_after.rpt]

@@ -55,16 +55,19 @@ set extract [list -ext_model_file $::env(RCX_RULES) -allow_connection_faults]
 set route [list -or_seed 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 
 # Pins over share x their limit at the slow corner, as {pin slew} pairs, read
-# from the violators' report with the limit lowered by the share. scan_en is
-# freed for the report alone: its tree is to meet the limit, while timing keeps
-# the functional case. Every row of the report's table must parse.
+# from the violators' report with the limit lowered by the share. scan_en and
+# scan_mode are freed for the report alone: their nets are to meet the limit,
+# while timing keeps the functional case (run 42 left the scan_mode buffer
+# chain's north input at 330 ps, which only sign-off saw). Every row of the
+# report's table must parse.
 proc slew_violators {share file} {
   set limit [expr {$share * $::top_limits_slew_limit}]
-  unset_case_analysis [get_ports scan_en]
+  set held [get_ports {scan_en scan_mode}]
+  unset_case_analysis $held
   set_max_transition $limit [current_design]
   report_check_types -max_slew -violators -corner slow -digits 2 > $file
   set_max_transition $::top_limits_slew_limit [current_design]
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 $held
   set pins {}
   set channel [open $file]
   set in_table 0
@@ -198,12 +201,14 @@ proc se_edits {} {
 proc data_edits {critical} {
   set made 0
   dict for {net pins} $::data_nets {
+    # a load that timing holds constant (scan_mode) has no slack
     set slack [tcl::mathfunc::min {*}[lmap pin $pins {
       if {[llength [get_ports -quiet $pin]]} {
-        get_property [get_ports $pin] slack_max
+        set value [get_property [get_ports $pin] slack_max]
       } else {
-        get_property [get_pins $pin] slack_max
+        set value [get_property [get_pins $pin] slack_max]
       }
+      expr {[string is double -strict $value] ? $value : 1e30}
     }]]
     if {($slack < $::min_slack) != $critical} {
       continue

@@ -1125,19 +1125,24 @@ routing, because the estimates price the trunk's long nets about 20 ps slower
 than they route. The port budgets count from the mean arrival at the top's
 registers.
 
-The flow builds this trunk with ``TOP_CLOCK_TRUNK=1``; it is off by default,
-and the layout of record (run 37, on run 30's clock tree) is clocked by the tree
-builder alone, the slices included. In run 30 the four slice pins lie within
-3.7 ps of each other on branches of the builder's tree, and in flat timing
-the top's registers lie about 22 ps after the slices' (mean 407.0 ps against
-381.8 to 387.8 ps at SS); in run 37 the project's clock check reads the four
-pins at 188.7 to 194.7 ps at SS, after the repair stage's edits. In runs 34 and 35 the trunk's balance step put the two within 3.8
-and 1.9 ps of each other by its own count (not read in flat timing), but the
-repair after routing has not yet closed on a trunk so balanced (see the run
-record *Top clock trunk, trials*; in runs 38 to 40 the misses lay on the
-paths from the spine's drain registers to the L1 output registers of banks 0
-and 7, which the top's register tree, built without the slice pins, clocks
-before the spine registers that feed them).
+The line registers of banks 0 and 7, at the die's ends, capture drain data
+that crosses the band from the spine and drive the L1 ports with over 150 ps
+to spare. A register tree built without the slices clocks them about 10 ps
+before the spine's drain registers, and the repair after routing could not
+make up the long paths that follow. Delay stages after those two banks' line
+clock gates, chosen at the clock tree step, put the mean arrival at their
+line registers about 30 ps after the mean at the spine's drain registers, at
+the slow corner. The port registers then still lie within the sign-off's 5%
+of the period of their mean.
+
+The flow builds the trunk unless ``TOP_CLOCK_TRUNK=0`` is given (that setting
+leaves the whole top, slice pins included, to the tree builder). In the
+layout of record (run 43) the project's clock check reads the four slice
+pins at 157.7 to 161.8 ps at SS and the top's registers at 346.5 to 396.6 ps,
+the line registers of banks 0 and 7 at a mean of 389.4 and 392.8 ps and the
+spine's drain registers at a mean of 368.5 ps. The balance on the routed top
+left the slices' registers 6.9 ps before the top's by its own count, within
+half of its 17 ps stage. See the run record *Top clock trunk, trials*.
 
 Inside the slice the macro clock pins hang on the register tree, next to the
 registers that drive and capture them. Clock gating uses ICG cells through
@@ -1316,6 +1321,11 @@ repeaters.
      - 133,508
      - 77,708
      - 211,216 (83%)
+   * - As built (rebudgeted slice, top of run 43, the layout of record)
+     - 34,512
+     - 138,048
+     - 84,890
+     - 222,938 (87%)
 
 The slice places at 59% of its plan and the top at 126% of its plan, because
 the repeaters on the lane and drain buses come to about 18,000 cells. The

@@ -773,6 +773,38 @@ cells, with the global route repaired incrementally from run 8 on.
      - -
      - 0
      - -
+   * - 09:07
+     - Run 41, trunk with the line clocks of banks 0 and 7 delayed, from the floorplan on
+       (not kept: sign-off electrical)
+     - top-final
+     - 6_1_fill
+     - +0.6 est.
+     - 0.0
+     - +5.2 est.
+     - -
+     - 0
+     - 84,751
+   * - 10:29
+     - Run 42, run 41 with the slew stage repairing to its margins before its trials
+       (not kept: sign-off electrical, one pin)
+     - top-final
+     - 6_1_fill
+     - +1.8 est.
+     - 0.0
+     - +5.3 est.
+     - -
+     - 0
+     - 84,892
+   * - 11:23
+     - Run 43, run 42 with the slew stage reading scan_mode's slews (layout of record)
+     - top-final
+     - 6_1_fill
+     - +0.9 est.
+     - 0.0
+     - +5.2 est.
+     - -
+     - 0
+     - 84,890
 
 Run 10 drew each bump's supply pin on its strap, which removed the 111 "port not drawn"
 violations of run 9 and changed nothing else. Run 11 gave every slice's lookup lane pin a
@@ -820,7 +852,10 @@ ps. None is kept: the trunk is off in the flow of record. Run 36 (01:49, after m
 tried the fix of the drc miss of the third window draw and is described in the run
 record of the top's sign-off, section *make signoff*.
 
-Runs 37 to 40 were made on 2026-12-25. Run 37 is the layout of record; it and the
+Runs 37 to 40 were made on 2026-12-25. Run 37 was the layout of record until run 43; it and the
 trial before it on a copy of run 30's route are described in the run record of the
 top's sign-off (section *Run 37*). Runs 38 to 40 built the trunk on run 37's flow and
-are described in the run record *Top clock trunk, trials*.
+are described in the run record *Top clock trunk, trials*. Run 41 adds the line clock
+delay of the far banks to the trunk, and runs 42 and 43 mend the slew stage after
+routing; they are described in that record's sections *Run 41* and *Runs 42 and 43*.
+Run 43 replaces run 37 as the layout of record.

@@ -17,16 +17,16 @@ stb_slice,wire_length_um,308199
 stb_top,bench_drain_latency_cycles,6
 stb_top,bench_retire_latency_cycles,6
 stb_top,bench_stores_per_cycle,2
-stb_top,cell_area_um2,11079.8
+stb_top,cell_area_um2,10895.6
 stb_top,core_area_um2,139911
 stb_top,die_area_um2,139911
 stb_top,excepted_endpoints,1208
 stb_top,exceptions,16
-stb_top,hold_slack_ns,0.004958
+stb_top,hold_slack_ns,0.004042
 stb_top,max_delays_ns,7.083
 stb_top,period_ns,0.833
-stb_top,power_mw,161.553
-stb_top,setup_slack_ns,0.003074
+stb_top,power_mw,161.019
+stb_top,setup_slack_ns,0.013427
 stb_top,synth_cells,39511
 stb_top,timed_endpoints,68546
-stb_top,wire_length_um,3.05924e+06
+stb_top,wire_length_um,3.07065e+06

@@ -7,9 +7,11 @@ linked to a folder of its own, on four threads, from the synthesized top and the
 of run 30 (the slice rebuilt from a clean checkout, byte for byte the same views). Each
 ran ``make top-eco`` and, where named, ``make top-final``, ``top-check-clock`` and
 ``flat-timing``. Slack is the flow's own report after the repair stage, on extracted
-wires, setup at SS and hold at FF. None of them is the layout of record: run 30 stayed
-it, and then run 37 (trunk off as well); the trunk is built only with
-``TOP_CLOCK_TRUNK=1`` (off by default).
+wires, setup at SS and hold at FF. None of runs 31 to 40 is the layout of record: run
+30 stayed it, and then run 37 (trunk off as well). Run 41 (section *Run 41* below)
+delays the line clocks of the two far banks and closes timing; runs 42 and 43 mend the
+slew stage after routing, and run 43 is the layout of record. The flow now builds the
+trunk unless ``TOP_CLOCK_TRUNK=0`` is given.
 
 What run 30 has
 ===============
@@ -126,6 +128,27 @@ Runs
      - slices 3.8 ps late
      - 0
      - -27.5 ps setup, +5.2 ps hold (as run 39)
+   * - 41
+     - Line registers of banks 0 and 7 clocked 30 ps after the spine's drain registers
+       (aim), from the floorplan on
+     - 0, 1
+     - slices 6.9 ps early
+     - 0
+     - +0.6 ps setup, +5.2 ps hold; shift hold +5.2 ps (sign-off: electrical fails)
+   * - 42
+     - Run 41 with the slew stage repairing to the margins before its trials, trial
+       hold down to 1 ps
+     - 0, 1
+     - slices 6.9 ps early
+     - 0
+     - +1.8 ps setup, +5.3 ps hold; shift hold +5.3 ps (sign-off: electrical fails on
+       one pin)
+   * - 43
+     - Run 42 with the slew stage reading ``scan_mode``'s slews (layout of record)
+     - 0, 1
+     - slices 6.9 ps early
+     - 0
+     - +0.9 ps setup, +5.2 ps hold; shift hold +5.2 ps
 
 Run 33's flat timing (``make flat-timing``) met hold in every mode and corner and every
 path across a slice edge (worst crossing +55.2 ps setup at SS, +5.6 ps hold at FF,
@@ -175,12 +198,146 @@ With the trunk off (the default), the committed flow was run again in the same c
 from the floorplan through ``top-eco``: its ``6_1_fill.odb`` is byte for byte run 30's
 (+2.0 ps setup, +5.7 ps hold, shift hold +5.7 ps).
 
+Run 41
+======
+
+Run 41 was made on 2026-12-25 in the checkout of runs 38 to 40, from the floorplan on
+(the flow's settings changed), on four threads, with ``TOP_CLOCK_TRUNK=1``. It adds
+one step to the clock tree stage (``flow/top/line_clock_delay.tcl``, before the
+constraints are read again behind the tree): delay stages (BUFx4f) after the line
+clock gates of banks 0 and 7, each inserted between the gate and the stage before,
+until the mean arrival at that bank's line registers lies nearest 30 ps after the mean
+at the spine's drain registers, at SS on placement estimates. The line registers of
+those banks keep over 150 ps of setup to the L1 ports and over 80 ps of hold from the
+spine (run 40: at least 174 ps and 87 ps), and the sign-off's limit on the spread of
+port registers about their mean (5% of the period, 41.7 ps) leaves room for it.
+
+The step's own report at the tree step::
+
+  Line clock delay: spine drain registers' mean arrival 366.3 ps over 2724 pins at the slow corner
+  Line clock delay: bank 0, 680 line registers at 362.7 ps, 2 stages, now 390.3 ps (24.0 ps after the spine)
+  Line clock delay: bank 7, 680 line registers at 364.6 ps, 3 stages, now 402.0 ps (35.7 ps after the spine)
+
+The trunk took no delay stage at the tree step and one (17.1 ps) in the balance on the
+routed top, which left the slices' registers 6.9 ps before the top's by its own count.
+The route had no violation and stood at -87.6 ps before the repair, on paths from the
+spine to the line registers of banks 5 to 7 (the worst, spine 0 bit 455 into bank 7,
+launched at 399.3 ps and captured at 367.8 ps). The functional session kept its
+first two rounds (-83.2 ps, then +1.2 ps, hold +5.2 ps) and took back the third, whose
+edits did not route (93 violations). The slew session's setup rounds on the full
+extraction ended at +5.0 ps, and the shift session put in 8 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 37 (trunk off)
+     - Run 41
+   * - Flow report after the repair, setup at SS / hold at FF
+     - +1.0 / +5.7 ps
+     - +0.6 / +5.2 ps
+   * - Shift hold
+     - +5.7 ps
+     - +5.2 ps
+   * - Router violations
+     - 0
+     - 0
+   * - Top standard cells (SLVT share)
+     - 87,187 (9.4%)
+     - 84,751 (6.9%)
+   * - Register tree in the clock check, at SS
+     - 392.8 to 436.4 ps
+     - 347.1 to 397.1 ps
+   * - Slice clock pins in the clock check, at SS
+     - 188.7 to 194.7 ps
+     - 157.7 to 161.8 ps
+   * - Flat timing, func setup at SS / hold at SS / hold at FF
+     - +1.0 / +0.6 / +1.9 ps
+     - +0.6 / +20.0 / +2.0 ps
+   * - Flat timing, shift hold at SS / FF
+     - +0.6 / +1.9 ps
+     - +9.8 / +0.3 ps
+   * - Worst crossing of a slice edge, setup / hold
+     - +39.8 / +14.7 ps
+     - +60.0 / +7.5 ps
+
+In the clock check on the repaired top, the line registers of banks 0 and 7 have a
+mean arrival of 389.6 and 393.4 ps, the spine's drain registers 367.1 to 369.5 ps by
+slice, and the other banks' line registers 351.6 to 369.2 ps. The register tree's
+spread (50.1 ps) is the delayed banks' doing; the four slice pins lie within 4.1 ps.
+Every project check passed on run 41 (route stage, floorplan, threshold voltage and
+layers, clock, equivalence of ``6_final``, four-state reset, scan shift through every
+chain, flat timing), and so did the slice's whole sign-off in that checkout (SIGNOFF
+PASS, 27 checks). The top's whole run (``-j 8``) failed electrical: 200 pins over the
+320 ps slew limit at SS (87 pairs of inverted inputs of one cell kind, the rest
+repeaters and six slice lookup data inputs; worst 411.6 ps on ``u_slice2`` lookup 1
+data bit 290). Every other check that had ended by then passed, slack, clocks and power
+among them; the run was stopped there, before drc, lvs and ir ended. The cause lies in
+the slew stage after routing: the functional session had left setup at +1.2 ps, and
+both trials on data nets were taken back in each pass (one at +0.6 ps setup against
+an aim of +0.9 ps, one also at +2.9 ps hold against +4.9 ps, and in the second pass
+one for two router violations), so 410 pins stayed over the limit by the stage's own
+count:
+
+::
+
+   top limits: pass 1, data nets with slack taken back (violations 0, setup 0.6 against 0.9, hold 2.9 against 4.9)
+   top limits: pass 1, data nets with little slack taken back (violations 0, setup 0.6 against 0.9, hold 5.2 against 4.9)
+   top limits: 410 pins over the limit at the slow corner after; setup 5.0, hold 5.2
+
+The slew stage now repairs setup to its 4 ps margin before the trials as well as after
+them, a trial may leave hold down to 1 ps, and the rounds after the trials repair hold
+to the flow's 5 ps as well as setup. Run 42 is run 41 with that stage.
+
+Runs 42 and 43
+==============
+
+Both ran ``top-final`` in the same checkout, from the floorplan for run 42 (the
+default of ``TOP_CLOCK_TRUNK`` had changed in the flow's settings) and from the repair
+stage for run 43; up to that stage both repeat run 41 exactly. In run 42 the slew
+stage's rounds took setup from +1.2 to +4.4 ps before the trials; the trials on the
+scan enable tree and on both kinds of data nets were kept in the first pass (410 pins
+over, 44 left for the second), and 4 pins stood up to 2.4 ps over the limit after the
+last rounds, by the flow's extraction. The flow report reads +1.8 ps setup and +5.3 ps
+hold. The top's whole sign-off of run 42 failed electrical on one pin alone, in the
+functional and shift modes at SS::
+
+   scan_mode_east_north_buffer/A           0.320000    0.330382   -0.010382 (VIOLATED)
+
+Timing holds ``scan_mode`` by case analysis in the flow's constraints, and the slew
+stage had freed only ``scan_en`` to read slews, so no step saw that net. Slack,
+clocks, power and ir passed in that run; it was stopped after ir, since the repair
+stage of run 43 was then started in the same build folder. Run 43 frees ``scan_mode``
+too. Its slew stage kept the scan enable tree and the data nets with little slack in
+the first pass and the data nets with slack in the second (the first try had one
+router violation), and left 8 pins up to 2.7 ps over the limit by the flow's
+extraction (the rounds after the trials resized and buffered cells that fed them).
+The flow report reads +0.9 ps setup and +5.2 ps hold, shift hold +5.2 ps, with no
+router violation; the top has 84,890 standard cells (SLVT 6.9%).
+
+Every project check passed on run 43. Flat timing::
+
+   func slow setup wns 0.9 tns 0.0
+   func slow hold wns 20.0 tns 0.0
+   func slow setup crossing 60.5 u_slice2 lookup0_data in
+   func fast hold wns 2.4 tns 0.0
+   func fast hold crossing 7.5 u_slice1 drain_data out
+   shift slow hold wns 9.6 tns 0.0
+   shift fast hold wns 0.7 tns 0.0
+
+The clock check reads the top's registers at 346.5 to 396.6 ps and the four slice pins
+at 157.7 to 161.8 ps at SS; the line registers of banks 0 and 7 at a mean of 389.4 and
+392.8 ps, the spine's drain registers at 368.5 ps. The sign-off of run 43 is in the run
+record *Top sign-off runs*, section *Run 43*.
+
 Open
 ====
 
-- The trunk stays off in the flow of record until a run closes the repair after routing
-  with the slices balanced by transition and passes flat timing and sign-off. In runs
-  38 to 40 the misses lay on paths from the spine's drain registers to the L1 output
-  registers of banks 0 and 7, which the top's own register tree clocks before the spine
-  registers (14 ps on the worst), where run 37's tree clocks them after.
+- The line clock delay is set on placement estimates. They put bank 0's line registers
+  24 ps after the spine, and the routed, repaired top has them 21 ps after; no step
+  sets it again after routing.
+- The repair after routing took back its third functional round in run 41 because its
+  edits did not route, as in the runs before; the outcome still varies between close
+  layouts.
 - Cell counts of runs 31 to 35 and 38 to 40 were not read.

@@ -644,3 +644,70 @@ passed:
 
 A clean-clone trial of ``.ci/run`` on commit ``14e08fb`` passed meanwhile (06:11 to
 06:46, ``ci: done``).
+
+Run 43
+======
+
+Run 43 is the layout of record from 2026-12-25: the committed flow of commit
+``8abfccc``, with the clock trunk to the slices and the line clocks of banks 0 and 7
+delayed (see the run record *Top clock trunk, trials*, sections *Run 41* and *Runs 42
+and 43*). It was built in a separate checkout with ``build`` linked to a folder of its
+own, on four threads, and a clean-clone trial of ``.ci/run`` on ``8abfccc`` (11:04 to
+11:51) rebuilt both levels and gave a top ``6_1_fill.odb`` byte for byte run 43's.
+
+The slice's whole run in that checkout (09:13 to 09:27, on the slice that every top run
+of the day reads) passed:
+
+::
+
+   SIGNOFF PASS stb_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
+   levels, goals, faults
+
+The top's whole run with ``--record`` (``signoff run signoff/stb_top.toml -j 8
+--record``, 11:24 to 12:25) passed:
+
+::
+
+   PASS  electrical   13 of 13 items passed, 1118 s
+   PASS  slack        45 of 45 items passed, 1120 s
+   PASS  ir           2 of 2 items passed, 1756 s
+   PASS  clocks       16 of 16 items passed, 2285 s
+   PASS  lvs          7 of 7 items passed, 2646 s
+   PASS  drc          3 of 3 items passed, 3494 s
+           note: the deck ran on 284 of the die's 1419 windows; --seed draws others
+   PASS  routing      6 of 6 items passed, 3533 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS stb_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 37 (trunk off)
+     - Run 43 (trunk)
+   * - Setup at SS, func
+     - +3.1 ps
+     - +13.4 ps (spine 0 address bit 11 to bank 7's line register)
+   * - Hold, worst of modes and corners
+     - +5.0 ps
+     - +4.0 ps (FF, shift, ``scan_in[82]`` to a bank 1 line register)
+   * - Worst slew at SS (limit 320 ps)
+     - 309.8 ps
+     - 301.2 ps
+   * - Port skew at the port registers, func at SS (limit 41.7 ps)
+     - 28.5 ps
+     - 29.1 ps (bank 7 line register, delayed on purpose)
+   * - Static drop, VDD / VSS (limit 2.0%)
+     - 0.97% / 1.41%
+     - 0.97% / 1.41%
+   * - Power on the sustained workload (est.)
+     - 161.6 mW
+     - 161.0 mW
+
+``lock`` is not applicable in that folder (the checkout has no locked limits beside
+it); ``signoff lock`` in the project's checkout passes. The figures of this run are in
+``runs/signoff.csv``. ``make signoff`` was not run as one job on commit ``8abfccc``:
+its parts were run one by one in that checkout (the slice's and the top's whole runs
+above, and every project check on run 43, all passing). ``make handoff`` then wrote the
+15 hand-off views of run 43 from that build (12:27 to 12:33), running no stage again.

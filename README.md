@@ -4,11 +4,11 @@ Sabalpalm-STB is the coalescing write-combining store buffer that sits between a
 
 ![Routed top level](doc/images/stb_top_layout.png)
 
-The picture shows the routed and repaired top (run 37) with the four slice abstracts, east copies R0 and west copies MY, around the spine, the north band and its eight L1 bank pin groups. The darker boxes in the spine are the placement regions of the retire registers (south), the four slices' drain spine registers and the arbiter. M7 is drawn over the rest; the supply grid is left out.
+The picture shows the routed and repaired top (run 43) with the four slice abstracts, east copies R0 and west copies MY, around the spine, the north band and its eight L1 bank pin groups. The darker boxes in the spine are the placement regions of the retire registers (south), the four slices' drain spine registers and the arbiter. M7 is drawn over the rest; the supply grid is left out.
 
 ## Status
 
-Both levels are routed at 833 ps and streamed to GDS. The slice, with its port budgets rebudgeted once from flat timing, passes its whole sign-off. The top of record is run 37: run 30's placement, clock tree and route (the trunk off), repaired after routing with the flow's cell list (the repair sessions had not set it, and put in barred hold buffers in run 30) and with the M7 supply strap ends that the grid leaves flush with their last via carried 0.1 um past it on the routed top (rule V7.M7.EN.1, which a third draw of drc windows found on run 30). It routes with no router violation, its flow report reads +1.0 ps setup and +5.7 ps hold, and flat timing meets in every mode and corner. `make signoff` was run as one job from a clean clone of commit `ffb402a` (see the run record *Top sign-off runs*, section *Run 37*): it rebuilt both levels to GDS, the slice's whole sign-off passed, every own check passed, and the top's whole run was stopped by the machine's out-of-memory killer while other runs shared the machine. That whole run then passed alone on the same build (SIGNOFF PASS, 29 checks, electrical, ir, lvs and drc included; `lock` not applicable in that folder, LOCK PASS in the checkout), and `make signoff` run again in the same clone, with every stage up to date, ended `signoff: every level signed off, every own check passed`. The drc check has drawn five sets of 284 of the top's 1,419 windows on run 37 (the default and `--seed 2` to `--seed 5`, seed 3 being the draw that failed on run 30); all pass. How many windows the draws share was not read, and windows no draw held were not checked. `signoff/pending` is empty. The clock trunk of the plan's Clocking section is built by the flow with `TOP_CLOCK_TRUNK=1` (off by default), but the repair after routing has not closed on it (runs 31 to 35 and 38 to 40, run record *Top clock trunk, trials*: the last three end at -6.5 and -27.5 ps on paths from the spine registers to the far L1 banks), so the layout of record is clocked by the tree builder alone. The repair after routing still takes back rounds whose edits do not route (every functional round of runs 38 to 40), and its outcome varies between close layouts; the cause is not found. The RTL is frozen at commit `581cfcc` (see the plan's RTL freeze section); from here on an RTL change needs a reason from a report, a review or a failing test.
+Both levels are routed at 833 ps and streamed to GDS. The slice, with its port budgets rebudgeted once from flat timing, passes its whole sign-off. The top of record is run 43, the first clocked as the plan's Clocking section gives: the tree builder builds the top's own register tree, and a trunk up the spine with one tap a slice pair and equal branches reaches the four slice clock pins within 4.1 ps, balanced to the top's registers on the routed top. The line registers of banks 0 and 7 are clocked about 21 ps after the spine's drain registers that feed them (two and three delay stages after their line clock gates), since without that the repair after routing fell 6 to 28 ps short on those paths (runs 38 to 40). Run 43 routes with no router violation, its flow report reads +0.9 ps setup and +5.2 ps hold, and flat timing meets in every mode and corner. Its slew stage after routing now repairs setup to its margin before its trials as well as after them and reads `scan_mode`'s slews as well as `scan_en`'s; run 41 (the same trunk) failed sign-off's electrical check on 200 pins because every trial on data nets had been taken back, and run 42 on one `scan_mode` buffer input. The top's whole sign-off of run 43 passed (SIGNOFF PASS, 28 checks, electrical, ir, lvs and drc included, with `--record`, so that its figures replace run 37's; `lock` not applicable in that folder, LOCK PASS in the checkout), and a clean-clone CI trial of commit `8abfccc` rebuilt the top byte for byte. `make signoff` was not run as one job on this flow; its parts were run one by one on run 43 (see the run record *Top sign-off runs*, section *Run 43*). The drc check draws 284 of the top's 1,419 windows a run; on run 37, seven draws covered 744 windows between them, and windows that no draw held were not checked. `signoff/pending` is empty. The repair after routing still takes back rounds whose edits do not route (the third functional round of runs 41 to 43), and its outcome varies between close layouts; the cause is not found. The RTL is frozen at commit `581cfcc` (see the plan's RTL freeze section); from here on an RTL change needs a reason from a report, a review or a failing test.
 
 | area | state |
 |---|---|
@@ -17,33 +17,33 @@ Both levels are routed at 833 ps and streamed to GDS. The slice, with its port b
 | RTL | frozen at `581cfcc`, ENTRIES = 32, with the spine register on the drain buses |
 | testbench | twelve runs, all passing; coverage and mutants pass at both levels and run in CI |
 | slice layout | routed and streamed to GDS with 0 router violations |
-| top layout | routed with 0 router violations, repaired after routing (timing, then slew, with the flow's cell list), M7 strap ends carried past their vias, streamed to GDS (run 37, from commit `ffb402a`); the clock trunk to the slices is built only with `TOP_CLOCK_TRUNK=1` (trials) |
-| sign-off | slice: SIGNOFF PASS (27 checks); top: SIGNOFF PASS (29 checks, run 37), drc passing on five draws of 284 windows (default, seeds 2 to 5); `make signoff` from a clean clone of `ffb402a`: first run, every part passed but the top's whole run (killed for memory); second run in the same clone, every part passed |
+| top layout | clock trunk to the slices, routed with 0 router violations, repaired after routing (timing, then slew, with the flow's cell list), M7 strap ends carried past their vias, streamed to GDS (run 43, from commit `8abfccc`) |
+| sign-off | slice: SIGNOFF PASS (27 checks); top: SIGNOFF PASS (28 checks with `--record`, run 43), drc passing on its default draw of 284 windows; `make signoff` last run as one job on run 37 (commit `ffb402a`), where every part passed |
 
 ## Targets and measured results
 
-Slack, power and drop that rest on the typical-only SRAM Liberty, or on slice views made from it, are estimates (est.). Slice figures are from the whole sign-off run of the rebudgeted slice on 2026-12-24 (SIGNOFF PASS). Top figures are from run 37, built from commit `ffb402a`, its sign-off runs of 2026-12-25 (the clean-clone build of `make signoff`) and its flat timing. The runs are listed in the run list (*Runs*), and described in the run records *Top sign-off runs* (sections *Run 30* and *Run 37*) and *Top limits, supply and port rebudget* (section *Slew repair after routing*).
+Slack, power and drop that rest on the typical-only SRAM Liberty, or on slice views made from it, are estimates (est.). Slice figures are from the whole sign-off run of the rebudgeted slice on 2026-12-24 (SIGNOFF PASS). Top figures are from run 43, built from commit `8abfccc`, its whole sign-off run of 2026-12-25 and its flat timing. The runs are listed in the run list (*Runs*), and described in the run records *Top clock trunk, trials* (sections *Run 41* and *Runs 42 and 43*) and *Top sign-off runs* (section *Run 43*).
 
 | target | limit | slice | top |
 |---|---|---|---|
-| setup slack at SS, func, 833 ps | at least 0 | +27.7 ps (est.) | +3.1 ps sign-off, +1.0 ps flow report (est.) |
-| hold slack at FF | at least 0 | +5.4 ps (est.) | +5.0 ps sign-off, every mode (est.) |
-| flat timing across both levels | closes in every mode and corner | | closes: func +1.0 ps setup at SS, +0.6 ps hold at SS and +1.9 ps at FF; shift +0.6 ps hold; every path across a slice edge meets, worst +39.8 ps setup and +14.7 ps hold (est.) |
-| top clock to the slices | trunk with symmetric taps, top tree balanced to the slices' insertion delay | | not met in run 37: the tree builder's tree (run 30's), slice pins at 188.7 to 194.7 ps and top registers at 392.8 to 436.4 ps in the clock check at SS (trunk trials: pins within 2 to 4 ps, balance 2 to 4 ps, repair not closed) |
+| setup slack at SS, func, 833 ps | at least 0 | +27.7 ps (est.) | +13.4 ps sign-off, +0.9 ps flow report (est.) |
+| hold slack at FF | at least 0 | +5.4 ps (est.) | +4.0 ps sign-off, every mode (est.) |
+| flat timing across both levels | closes in every mode and corner | | closes: func +0.9 ps setup at SS, +20.0 ps hold at SS and +2.4 ps at FF; shift +0.7 ps hold at FF; every path across a slice edge meets, worst +60.5 ps setup and +7.5 ps hold (est.) |
+| top clock to the slices | trunk with symmetric taps, top tree balanced to the slices' insertion delay | | met: trunk with one tap a slice pair, slice pins at 157.7 to 161.8 ps in the clock check at SS; the slices' registers 6.9 ps before the top's mean by the balance step (one delay stage is 17.1 ps); top registers at 346.5 to 396.6 ps, the line registers of banks 0 and 7 delayed on purpose |
 | router violations | 0 | 0 | 0 |
-| global route overflow | 0 | 0 after repair | 51,492 tracks (the detailed route ends clean) |
-| slew limit (320 ps at SS) | no pin over | met | met at SS, TT and FF (worst 309.8 ps at SS, run 37) |
-| port skew at the port registers | within the port budgets | met | met |
+| global route overflow | 0 | 0 after repair | 48,948 tracks (the detailed route ends clean) |
+| slew limit (320 ps at SS) | no pin over | met | met at SS, TT and FF (worst 301.2 ps at SS) |
+| port skew at the port registers | within the port budgets | met | met (29.1 ps of 41.7 ps at SS) |
 | static IR drop | 1.0% slice, 2.0% top, 3% together | 0.74% (est.) | VDD 0.97%, VSS 1.41%; 2.15% with the slice's (est.) |
-| power on the sustained workload | | 27.1 mW (est.) | 161.6 mW (est.) |
+| power on the sustained workload | | 27.1 mW (est.) | 161.0 mW (est.) |
 | sustained stores per cycle | at least 2.0 | | 2.000 (bench workload) |
 | retire to array latency | at most 6 cycles | | 6 |
 | grant to L1 port latency | at most 6 cycles | | 6 |
-| placed cells | at most 105,000 slice, 90,000 top | 34,512 (+2,933 taps) | 87,187 (+ taps) |
-| planned placed cells | 255,000 in all | 225,235 in all as built, ENTRIES at its top value of 32 | |
+| placed cells | at most 105,000 slice, 90,000 top | 34,512 (+2,933 taps) | 84,890 (+ taps) |
+| planned placed cells | 255,000 in all | 222,938 in all as built, ENTRIES at its top value of 32 | |
 | slice utilization | 62% | 61.2% | |
 | channel between slices | at most 10 um | | 8.08 um |
-| SLVT share | at most 28% | 8.7% | 9.4% |
+| SLVT share | at most 28% | 8.7% | 6.9% |
 | scan chain length | at most 600 flops | 16 chains, longest 435 | 24 chains, longest 512 |
 | routing layers | M1 to M6 slice, M1 to M7 top, M8 and M9 power | signals end at M6 | signals end at M7, every third M7 track reserved |
 
@@ -58,7 +58,7 @@ It runs `signoff lock` and reads the documents. Beside the layout, it runs the s
 Outside CI:
 
 - `make signoff` builds both levels to GDS from what is committed, runs the whole sign-off of the slice and then of the top, flat timing across both levels and the project's own checks of what the sign-off does not measure (floorplan, threshold voltage and layer, clock and routed-stage checks, equivalence, the four-state reset and the scan shift). Every part runs even when one before it fails; the target then fails and names each part that failed. Its failures are the next work.
-- `make handoff` writes the hand-off views of both final layouts (LEF, Liberty for each corner from a session of its own, netlist, SPEF) and lists them in a manifest. On run 37 (the clean-clone build of `make signoff`) it wrote all 15 views (top and slice LEF, Liberty at the slow and fast corners, netlists, SPEF, GDS and constraints).
+- `make handoff` writes the hand-off views of both final layouts (LEF, Liberty for each corner from a session of its own, netlist, SPEF) and lists them in a manifest. On run 43 it wrote all 15 views (top and slice LEF, Liberty at the slow and fast corners, netlists, SPEF, GDS and constraints).
 - `make flat-timing` times the top with its four slices flat, with extracted parasitics, in `func` and `shift` at the slow and fast corners.
 - `make model` runs the protocol models; `make help` lists the other targets.
 

@@ -705,6 +705,31 @@ The top's whole run with ``--record`` (``signoff run signoff/stb_top.toml -j 8
      - 161.6 mW
      - 161.0 mW
 
+The top's whole run was then made again without ``--record`` on the same build, so that
+its ``record`` check compares the figures just written (``--out
+build/signoff/stb_top_compare``, 12:26 to 13:18), and passed:
+
+::
+
+   PASS  drc          3 of 3 items passed, 3126 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS stb_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Two more draws of drc windows were made on run 43 in that checkout while the second
+whole run went on (``--only drc --seed 2`` and ``--seed 3``, ``-j 3`` each, 12:20 to
+13:35); both pass:
+
+::
+
+   --seed 2   PASS  drc   3 of 3 items passed, 4430 s
+   --seed 3   PASS  drc   3 of 3 items passed, 4373 s
+
+The three draws on run 43 held 555 distinct windows of the 1,419. The draws overlap:
+on run 37, seven draws of 284 windows (the default and seeds 2 to
+7, the last two made on 2026-12-25 in the clone of ``ffb402a``, both passing) held 744
+distinct windows of the 1,419, counted by the windows' centres in their GDS clips.
+Windows that no draw held were not checked.
+
 ``lock`` is not applicable in that folder (the checkout has no locked limits beside
 it); ``signoff lock`` in the project's checkout passes. The figures of this run are in
 ``runs/signoff.csv``. ``make signoff`` was not run as one job on commit ``8abfccc``:

@@ -8,7 +8,7 @@ The picture shows the routed and repaired top (run 43) with the four slice abstr
 
 ## Status
 
-Both levels are routed at 833 ps and streamed to GDS. The slice, with its port budgets rebudgeted once from flat timing, passes its whole sign-off. The top of record is run 43, the first clocked as the plan's Clocking section gives: the tree builder builds the top's own register tree, and a trunk up the spine with one tap a slice pair and equal branches reaches the four slice clock pins within 4.1 ps, balanced to the top's registers on the routed top. The line registers of banks 0 and 7 are clocked about 21 ps after the spine's drain registers that feed them (two and three delay stages after their line clock gates), since without that the repair after routing fell 6 to 28 ps short on those paths (runs 38 to 40). Run 43 routes with no router violation, its flow report reads +0.9 ps setup and +5.2 ps hold, and flat timing meets in every mode and corner. Its slew stage after routing now repairs setup to its margin before its trials as well as after them and reads `scan_mode`'s slews as well as `scan_en`'s; run 41 (the same trunk) failed sign-off's electrical check on 200 pins because every trial on data nets had been taken back, and run 42 on one `scan_mode` buffer input. The top's whole sign-off of run 43 passed (SIGNOFF PASS, 28 checks, electrical, ir, lvs and drc included, with `--record`, so that its figures replace run 37's; `lock` not applicable in that folder, LOCK PASS in the checkout), and a clean-clone CI trial of commit `8abfccc` rebuilt the top byte for byte. `make signoff` was not run as one job on this flow; its parts were run one by one on run 43 (see the run record *Top sign-off runs*, section *Run 43*). The drc check draws 284 of the top's 1,419 windows a run; on run 37, seven draws covered 744 windows between them, and windows that no draw held were not checked. `signoff/pending` is empty. The repair after routing still takes back rounds whose edits do not route (the third functional round of runs 41 to 43), and its outcome varies between close layouts; the cause is not found. The RTL is frozen at commit `581cfcc` (see the plan's RTL freeze section); from here on an RTL change needs a reason from a report, a review or a failing test.
+Both levels are routed at 833 ps and streamed to GDS. The slice, with its port budgets rebudgeted once from flat timing, passes its whole sign-off. The top of record is run 43, the first clocked as the plan's Clocking section gives: the tree builder builds the top's own register tree, and a trunk up the spine with one tap a slice pair and equal branches reaches the four slice clock pins within 4.1 ps, balanced to the top's registers on the routed top. The line registers of banks 0 and 7 are clocked about 21 ps after the spine's drain registers that feed them (two and three delay stages after their line clock gates), since without that the repair after routing fell 6 to 28 ps short on those paths (runs 38 to 40). Run 43 routes with no router violation, its flow report reads +0.9 ps setup and +5.2 ps hold, and flat timing meets in every mode and corner. Its slew stage after routing now repairs setup to its margin before its trials as well as after them and reads `scan_mode`'s slews as well as `scan_en`'s; run 41 (the same trunk) failed sign-off's electrical check on 200 pins because every trial on data nets had been taken back, and run 42 on one `scan_mode` buffer input. The top's whole sign-off of run 43 passed twice, first with `--record` (SIGNOFF PASS, 28 checks, electrical, ir, lvs and drc included), so that its figures replace run 37's, then comparing them (SIGNOFF PASS, 29 checks; `lock` not applicable in that folder, LOCK PASS in the checkout), and a clean-clone CI trial of commit `8abfccc` rebuilt the top byte for byte. `make signoff` was not run as one job on this flow; its parts were run one by one on run 43 (see the run record *Top sign-off runs*, section *Run 43*). The drc check draws 284 of the top's 1,419 windows a run; on run 43 three draws pass (the default and `--seed 2` and `3`, 555 distinct windows), and on run 37 seven draws covered 744 windows between them. Windows that no draw held were not checked. `signoff/pending` is empty. The repair after routing still takes back rounds whose edits do not route (the third functional round of runs 41 to 43), and its outcome varies between close layouts; the cause is not found. The RTL is frozen at commit `581cfcc` (see the plan's RTL freeze section); from here on an RTL change needs a reason from a report, a review or a failing test.
 
 | area | state |
 |---|---|
@@ -18,7 +18,7 @@ Both levels are routed at 833 ps and streamed to GDS. The slice, with its port b
 | testbench | twelve runs, all passing; coverage and mutants pass at both levels and run in CI |
 | slice layout | routed and streamed to GDS with 0 router violations |
 | top layout | clock trunk to the slices, routed with 0 router violations, repaired after routing (timing, then slew, with the flow's cell list), M7 strap ends carried past their vias, streamed to GDS (run 43, from commit `8abfccc`) |
-| sign-off | slice: SIGNOFF PASS (27 checks); top: SIGNOFF PASS (28 checks with `--record`, run 43), drc passing on its default draw of 284 windows; `make signoff` last run as one job on run 37 (commit `ffb402a`), where every part passed |
+| sign-off | slice: SIGNOFF PASS (27 checks); top: SIGNOFF PASS (29 checks, run 43), drc passing on three draws of 284 windows (default, seeds 2 and 3; 555 distinct windows); `make signoff` last run as one job on run 37 (commit `ffb402a`), where every part passed |
 
 ## Targets and measured results
 

@@ -100,7 +100,7 @@ module stb_reg_block
     if (!rst_n) begin
       cfg_idle_enable     <= 1'b1;
       counter_enable      <= 1'b1;
-      cfg_close_threshold <= 6'd8;
+      cfg_close_threshold <= 6'd16;
       cfg_idle_timeout    <= 8'd4;
     end else if (access_write) begin
       case (access_address)

@@ -32,6 +32,7 @@ module stb_reg_bridge
 );
 
   logic                  request_level;
+  logic                  request_dropped;
   logic                  acknowledge_seen;
   logic                  idle;
   logic                  start;
@@ -83,13 +84,24 @@ module stb_reg_bridge
     end
   end
 
-  // acknowledge until the request falls
+  // note a request that fell during the access
   // A request still high after a reset that dropped reg_ack starts the access again.
+  // If the master lowers reg_req before that repeat is done, the repeat must not
+  // acknowledge the master's next request, which waits for the bridge to go idle.
+  always_ff @(posedge reg_clk) begin
+    if (!register_rst_n || start) begin
+      request_dropped <= 1'b0;
+    end else if (request_level && !reg_req) begin
+      request_dropped <= 1'b1;
+    end
+  end
+
+  // acknowledge until the request falls
   always_ff @(posedge reg_clk) begin
     if (!register_rst_n) begin
       reg_ack <= 1'b0;
     end else begin
-      reg_ack <= reg_req && core_up_at_register && (reg_ack || done);
+      reg_ack <= reg_req && core_up_at_register && (reg_ack || (done && !request_dropped));
     end
   end
 

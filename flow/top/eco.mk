@@ -6,6 +6,11 @@ export TOP_ECO_ROUNDS      = 4
 # hold slack to aim for at the fast corner, in ps
 export TOP_ECO_HOLD_MARGIN = 5
 
+# a trunk delay stage's delay at the fast corner as a share of the slow
+# corner's, the first guess for the balance's hold rounds at the slice edge
+# (run 44's slice pins: 95.2 ps fast, 151.3 ps slow)
+export TOP_TRUNK_FAST_SHARE = 0.63
+
 # Repair of slew limits between the functional and the shift sessions: pins over
 # TOP_LIMITS_SHARE x TOP_LIMITS_SLEW_LIMIT (ps) at the slow corner, read with
 # scan_en free, get repeaters; the scan enable tree's nets one every

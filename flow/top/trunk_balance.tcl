@@ -211,4 +211,52 @@ while {abs($gap) > $step / 2.0 && $rounds < $::env(TOP_TRUNK_BALANCE_ROUNDS)} {
 }
 puts [format "trunk balance: %d delay stage(s), a stage %.1f ps; the slices' registers lie %.1f ps before the top's at the slow corner" \
   [delay_stages] $step $gap]
+
+# Hold at the slice edge
+# The slices' drain outputs leave registers with a short clock-to-output and
+# meet the spine's drain registers beside the pins. With the means balanced,
+# hold on them at the fast corner can lie under the repair's margin where the
+# repair's hold buffers do not route, while the paths into the slices keep tens
+# of ps of hold. Add delay stages, one at a time, while hold out of the slices is
+# under the margin and hold into them stays above it by a stage.
+proc edge_hold {direction} {
+  set slices [get_cells -of_objects $::slice_pins]
+  set worst ""
+  foreach end [find_timing_paths -$direction $slices -path_delay min -scenes fast -group_path_count 1] {
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "trunk balance: no hold path $direction the slices"
+  }
+  return $worst
+}
+
+set margin $::env(TOP_ECO_HOLD_MARGIN)
+set fast_step [expr {$step * $::env(TOP_TRUNK_FAST_SHARE)}]
+set out_hold [edge_hold from]
+set in_hold [edge_hold to]
+puts [format "trunk balance: hold at the fast corner %.1f ps out of the slices, %.1f ps into them" $out_hold $in_hold]
+set rounds 0
+while {$out_hold < $margin && $in_hold - $fast_step >= $margin && $rounds < $::env(TOP_TRUNK_BALANCE_ROUNDS)} {
+  if {[delay_stages] + 1 > $::env(TOP_TRUNK_MAX_DELAY_STAGES)} {
+    error "trunk balance: [expr {[delay_stages] + 1}] delay stages would exceed TOP_TRUNK_MAX_DELAY_STAGES"
+  }
+  puts "trunk balance: hold round [expr {$rounds + 1}], adding 1 delay stage"
+  change_stages 1
+  extract_parasitics {*}$::extract
+  set before $out_hold
+  set out_hold [edge_hold from]
+  set in_hold [edge_hold to]
+  if {$out_hold - $before > 1.0} {
+    set fast_step [expr {$out_hold - $before}]
+  }
+  puts [format "trunk balance: hold at the fast corner %.1f ps out of the slices, %.1f ps into them" $out_hold $in_hold]
+  incr rounds
+}
+set gap [balance_gap]
+puts [format "trunk balance: %d delay stage(s); the slices' registers lie %.1f ps before the top's at the slow corner" \
+  [delay_stages] $gap]
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_trunk.odb

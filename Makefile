@@ -65,13 +65,25 @@ route-check: slice-route
 	python3 scripts/check_stage.py slice $(SLICE_LOGS)/5_report.log $(SLICE_REPORTS)/5_route_drc.rpt signoff/pending
 
 top-route-check: top-eco
-	python3 scripts/check_stage.py top $(TOP_REPORTS)/eco_wns.rpt $(TOP_REPORTS)/eco_drc.rpt signoff/pending
+	python3 scripts/check_stage.py top $(TOP_REPORTS)/eco_wns.rpt $(TOP_REPORTS)/eco_drc.rpt signoff/pending \
+	  --shift $(TOP_REPORTS)/eco_shift_wns.rpt
 
-# the check must fail on a report with negative slack
-route-check-fault:
+# The check must fail on a slice report with negative slack, and on a top shift
+# report with negative hold or with no slack lines at all.
+route-check-fault: slice-route top-eco
 	@if python3 scripts/check_stage.py slice tests/cases/stage_report_negative_slack.log $(SLICE_REPORTS)/5_route_drc.rpt signoff/pending; then \
 	  echo "route-check-fault: FAIL, negative slack passed"; exit 1; \
 	else echo "route-check-fault: PASS, the bad report fails as it must"; fi
+	@for case in tests/cases/stage_report_shift_negative_hold.rpt:'^stage check: flow_top_shift_hold = -[0-9.]+ FAIL$$' \
+	    /dev/null:'^stage check: FAIL /dev/null holds 0 setup and 0 hold slack lines'; do \
+	  IFS=: read -r report pattern <<< "$$case"; \
+	  status=0; output=$$(python3 scripts/check_stage.py top $(TOP_REPORTS)/eco_wns.rpt $(TOP_REPORTS)/eco_drc.rpt \
+	    signoff/pending --shift $$report) || status=$$?; \
+	  echo "$$output" | grep 'shift' | sed 's/^/  /'; \
+	  if [ $$status -eq 0 ] || ! grep -qE "$$pattern" <<< "$$output"; then \
+	    echo "route-check-fault: FAIL, the top shift report $$report was not caught (exit $$status)"; exit 1; \
+	  fi; echo "route-check-fault: PASS, the bad top shift report $$report fails as it must"; \
+	done
 
 # floorplan and scan targets of the placed slice
 SLICE_PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
@@ -99,15 +111,16 @@ ci: lock docs
 
 ci-layout: layout route-check route-check-fault top-route-check slice-check-floorplan top-check-floorplan \
   top-check-floorplan-fails early slice-equiv top-equiv equiv-fault four-state four-state-fault scan-shift \
-  scan-shift-fault slice-check-vt-layers top-check-vt-layers check-vt-layers-fault slice-check-clock \
-  top-check-clock check-clock-fault flat-timing-fault
+  scan-shift-fault slice-check-vt-layers top-check-vt-layers check-vt-layers-fault top-check-m7-tracks \
+  check-m7-tracks-fault slice-check-clock top-check-clock check-clock-fault flat-timing-fault
 
 # Everything from a clean checkout to GDS at both levels, the whole sign-off of each,
 # one after the other, flat timing and the project's own checks of what the sign-off
 # does not measure. Each part runs even when one before it failed; the target fails
 # at the end, naming every part that failed. Its failures are the next work.
 OWN_CHECKS = route-check top-route-check slice-check-floorplan top-check-floorplan slice-check-vt-layers \
-  top-check-vt-layers slice-check-clock top-check-clock slice-equiv top-equiv four-state scan-shift flat-timing
+  top-check-vt-layers top-check-m7-tracks slice-check-clock top-check-clock slice-equiv top-equiv four-state \
+  scan-shift flat-timing
 
 signoff: slice-final slice-abstract top-final
 	@mkdir -p build/signoff; failed=""; \

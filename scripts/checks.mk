@@ -221,6 +221,29 @@ check-vt-layers-fault:
 	  $(call expect_check_fail,vt and layers fault $$name,$$log,$$pattern); \
 	done
 
+.PHONY: top-check-m7-tracks check-m7-tracks-fault
+
+# shapes on the reserved M7 tracks of the routed top
+M7_TRACKS_LEF := $(KIT_LEF)/asap7_tech_1x_201209.lef
+check_m7_tracks = python3 scripts/check_m7_tracks.py --def $(1) --tech-lef $(M7_TRACKS_LEF)
+
+top-check-m7-tracks: $(LAYERS_TOP_DEF)
+	@$(call check_m7_tracks,$(LAYERS_TOP_DEF))
+
+# One M7 signal wire of the routed top moved onto a reserved track, the placed top
+# with no routing, and the routed slice, whose M7 grid is whole: each must fail.
+check-m7-tracks-fault: $(LAYERS_TOP_DEF)
+	@mkdir -p $(LAYERS)/fault
+	@python3 tests/cases/m7_reserved_wire.py $(LAYERS_TOP_DEF) $(LAYERS)/fault/m7_reserved.def
+	@for case in reserved:$(LAYERS)/fault/m7_reserved.def:'^FAIL signal: [0-9]+ of [0-9]+ M7 shapes block a reserved track' \
+	    unrouted:$(CHECK_TOP_RESULTS)/3_place.def:'^FAIL routing: the NETS section holds no routing' \
+	    whole_grid:$(LAYERS_SLICE_DEF):'^FAIL tracks: 1 X patterns on M7'; do \
+	  IFS=: read -r name def pattern <<< "$$case"; log=$(LAYERS)/fault/m7_$$name.log; \
+	  status=0; $(call check_m7_tracks,$$def) > $$log 2>&1 || status=$$?; \
+	  grep -E '^(FAIL|  net )' $$log | sed 's/^/  /'; \
+	  $(call expect_check_fail,m7 tracks fault $$name,$$log,$$pattern); \
+	done
+
 # clock tree insertion and skew at the slow corner
 CLOCK             := $(CHECKS_BUILD)/clock
 CLOCK_SLICE_STAGE ?= 5_route

@@ -177,8 +177,7 @@ L1 ready rule
 =============
 
 A high ``l1_bank{b}_ready`` allows one grant in that cycle, and the write
-arrives at the port five cycles later, or six if the spare drain stage is
-used. The port never waits. Each bank must therefore lower its ready while it
+arrives at the port six cycles later. The port never waits. Each bank must therefore lower its ready while it
 can still take six more writes. The exact rule is in *Sabalpalm-STB
 Interface*, section "Bank ready".
 

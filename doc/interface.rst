@@ -146,7 +146,9 @@ Timing at the pins
 ------------------
 
 Inputs are sampled at the rising edge of their clock. Outputs leave
-registers and change only just after a rising edge of their own clock.
+registers and change only just after a rising edge of their own clock. An
+output that is low from the nth edge after an event is low as you sample it
+at that edge.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +220,10 @@ You may present a fence with or without stores.
 use from the fence that opens it (the reset opens the first) until its last
 line has been granted to the L1, and at most four are in use. The block sees
 the end of an epoch five cycles after that grant, so ``fence_ready`` rises
-five cycles after the grant at the earliest.
+five cycles after the grant at the earliest. The block sees the end of an
+epoch that holds no line seven cycles after the fence that closes it
+transfers. If it sees the end of the epoch ahead of it later than that, it
+sees this end one cycle after it.
 ``fence_ready`` is therefore low whenever the retire ready is low, and also
 while four epochs are in use. In a cycle in which the retire ready is high and
 ``fence_ready`` is low, the stores you present with the fence transfer and
@@ -281,7 +286,8 @@ The register port is a four-phase handshake on ``reg_clk``:
    ``reg_wdata``, and hold them stable while ``reg_req`` is high.
 2. The block raises ``reg_ack`` when the access is done. After a read,
    ``reg_rdata`` is valid for as long as ``reg_ack`` is high.
-3. You lower ``reg_req``.
+3. You lower ``reg_req``, at any time after ``reg_ack`` rises, also across
+   a reset.
 4. The block lowers ``reg_ack``. You raise ``reg_req`` again only after
    ``reg_ack`` is low.
 
@@ -322,9 +328,10 @@ is in the ``clk`` domain and takes its reset value on ``rst_n``.
    * - 0x08
      - CLOSE_THRESHOLD
      - RW
-     - 0x00000008
+     - 0x00000010
      - [5:0] free-entry threshold. The slices use the larger of this value
-       and 4.
+       and 4. Values of 16 and above keep two stores per cycle on a spread
+       stream of partial lines.
    * - 0x0C
      - IDLE_TIMEOUT
      - RW
@@ -335,7 +342,7 @@ is in the ``clk`` domain and takes its reset value on ``rst_n``.
      - RO
      - 0x00000010
      - [1:0] draining epoch. [3:2] retire epoch. [6:4] epochs in use, 1 to
-       4.
+       4. The fields come from one ``clk`` cycle.
    * - 0x20, 0x24, 0x28, 0x2C
      - SLICE_STATUS0 to SLICE_STATUS3
      - RO
@@ -384,8 +391,10 @@ The four counters are 32 bits wide, wrap, and count only while CONTROL[1] is
 set. A pair of stores to one line that has no open entry counts as two stores
 and one merge, because the second store merges into the entry that the first
 one opens. The first-error fields load on a parity error while
-FIRST_ERROR_STATUS[0] is 0 and then hold until you clear it. The status
-registers can lag the buffer by a few ``clk`` cycles. EPOCH_STATUS reads
+FIRST_ERROR_STATUS[0] is 0 and then hold until you clear it. Counters and
+status registers show an event at most 10 ``clk`` cycles after it is seen at
+the ports. SLICE_STATUS and EPOCH_STATUS can show a granted line as gone up
+to 4 cycles before it reaches its port. EPOCH_STATUS reads
 0x00000010 after reset because the retire epoch is itself in use.
 
 A change of CONTROL, CLOSE_THRESHOLD or IDLE_TIMEOUT reaches the slices a few
@@ -424,15 +433,16 @@ lines already granted and on their way to the L1. From the second ``clk``
 edge after ``rst_n`` falls, ``retire{p}_ready``, ``fence_ready`` and every
 ``l1_bank{b}_valid`` are low. At the first edge they can still show their
 last value, and a store, fence or line write that you see at that edge is
-lost with the rest. They stay low while ``rst_n`` is low and for up to 16
-``clk`` cycles after it rises. The ready then rises. Apart from that first
-edge, no store is taken and no line is written while any part of the buffer
-is in reset.
+lost with the rest. They stay low while ``rst_n`` is low. The ready is
+high, as sampled, by the 16th ``clk`` edge after ``rst_n`` rises. Apart
+from that first edge, no store is taken and no line is written while any
+part of the buffer is in reset.
 
 ``reg_ack`` is low from the fourth ``reg_clk`` edge after ``rst_n`` falls,
 and a register access waits until the reset is over, as described below.
 After the reset, every register holds its reset value, and a write made
-before the reset is lost.
+before the reset is lost unless its request is still held when the reset
+ends.
 
 Register-port reset
 -------------------
@@ -457,6 +467,13 @@ above. ``reg_ack`` and ``reg_rdata`` change only just after a ``reg_clk``
 edge, so a value you sampled while ``reg_ack`` was high is valid. If you had
 not yet seen the acknowledge, keep ``reg_req`` high and the access completes
 after the reset.
+
+An access that was acknowledged and is still held when the reset ends is
+performed again, and ``reg_ack`` rises again if you still hold ``reg_req``
+when it completes. A held write is therefore made again after a core reset.
+If you lower ``reg_req`` before that repeat completes, the block gives no
+acknowledge for it. Your next request waits until the repeat is done and is
+then performed and acknowledged with its own data.
 
 Where requests meet
 ===================
@@ -524,7 +541,8 @@ Where requests meet
      - As given in `Register access and resets`_.
    * - A store or fence in the first cycle after ``rst_n`` rises.
      - It waits, because the ready is low. It transfers when the ready
-       rises, at most 16 ``clk`` cycles after ``rst_n`` rises.
+       rises. The ready is high, as sampled, by the 16th ``clk`` edge after
+       ``rst_n`` rises.
    * - A register request in the first ``reg_clk`` cycle after either reset
        ends.
      - It completes normally, up to four ``reg_clk`` cycles later than

@@ -436,6 +436,20 @@ want. One more entry covers a single conflict in that burst. The floor on
 it, and the sustained workload of the testbench shows the figure at the size
 chosen.
 
+A line that does not fill closes only by the threshold or by the idle
+timeout, and the timeout is far longer than a loop. The threshold test is
+registered and the oldest open entry closes in the cycle after it, so a line
+closed by the threshold sets its ready bit two cycles later than a full one.
+Counted from the spend of the credit that brings the free entries down to the
+threshold, its credit is back after L\ :sub:`T` = L + 2 = 9 cycles. A run of
+new lines to one slice, one in every cycle, spends a credit in each cycle of
+that loop and gets none back, so the threshold must keep R + L\ :sub:`T` = 13
+entries free, and three more cover the longest wait at a bank that four
+slices want. The reset value of ``cfg_close_threshold`` is therefore
+R + L\ :sub:`T` + 3 = 16, and every value from 16 up keeps two stores per
+cycle on a spread stream of partial lines. A lower value costs cycles on such
+a stream, and the idle timeout alone never keeps up with it.
+
 Slice ports
 ===========
 
@@ -614,8 +628,8 @@ samples. The bridge is idle again once the port side has dropped its request
 and seen the acknowledge fall.
 
 The register block counts STORE_COUNT from a registered copy of the retire
-transfers and DRAIN_COUNT from ``event_drain``, so both count one or two
-cycles after the event. A write that clears a counter takes priority over
+transfers, two cycles after the transfer, and DRAIN_COUNT from
+``event_drain``, in the cycle in which the line is at its port. A write that clears a counter takes priority over
 the events of that cycle, which are lost. When two slices report parity
 errors in one cycle, the first-error fields record the lower-numbered slice.
 
@@ -628,7 +642,13 @@ the other's own clock edges. While a domain sees either reset, it holds its
 half of the bridge idle, and ``reg_ack`` stays low. On the port side this
 drops the request flag during a core reset as well, so that an access the
 master gave up during the reset is not performed later and acknowledged to
-its next request. A request still held when the reset ends starts again.
+its next request. A request still held when the reset ends starts again,
+even one that was acknowledged before the reset. If ``reg_req`` falls while
+that access is in flight, the port side notes it in a flag and does not
+raise ``reg_ack`` when the access completes. The flag clears when the next
+access starts and on the register-port reset. The bridge then goes idle and
+starts the master's next request, so an acknowledge of the old access never
+meets it.
 
 Minimum reset lengths
 ---------------------
@@ -689,16 +709,20 @@ well inside the 16 ns that the port side needs. Both minima come to about
 32 ns, so one length of 33.3 ns meets both. After ``rst_n``
 rises, the release takes 2 edges in the synchronizer, the pipeline and about
 two more for the top's view of the slices and its ready register, so the
-ready rises within 16 ``clk`` cycles. The clearing of the bridge by either
-reset is the fix recorded in *Sabalpalm-STB Design Review*.
+ready is high, as sampled, by the 16th ``clk`` edge after ``rst_n`` rises.
+The clearing of the bridge by either reset is the fix recorded in
+*Sabalpalm-STB Design Review*.
 
 Every flop resets synchronously with an active-low reset, because the ASAP7
 scan flops have no asynchronous reset. The two reset synchronizers are the
 only exception. Wide datapath registers (data, mask, address) have no reset
 and load only with a valid. The synchronizer output falls asynchronously, so
-at the first edge after a reset starts a flop of that domain can take either
-value. *Sabalpalm-STB Interface*, section "Resets", gives what this means at
-the ports.
+every flop of that domain takes its reset value at the first edge after a
+reset starts, and an output of the domain is low as sampled at the second
+edge. At the first edge the ports still show the values of the cycle before.
+A reset that falls too close to an edge for the reset network to reach the
+flops in time starts at the next edge. *Sabalpalm-STB Interface*, section
+"Resets", gives what this means at the ports.
 
 Scan
 ====
@@ -1043,7 +1067,7 @@ The slices route signals on M2 to M6, because M1 carries the rails and the
 cells' pins, and have their supply pins on M6 straps. The slice clock is
 routed from M4 up. The top routes signals on M1 to M7, with every third M7
 track blocked over the whole die for core buses that cross the block. Of the
-6,054 M7 tracks across the die, 2,018 are reserved. M8 and M9 carry power
+6,664 M7 tracks across the die, 2,222 are reserved. M8 and M9 carry power
 only.
 
 Placement of the logic

@@ -215,10 +215,14 @@ puts [format "trunk balance: %d delay stage(s), a stage %.1f ps; the slices' reg
 # Hold at the slice edge
 # The slices' drain outputs leave registers with a short clock-to-output and
 # meet the spine's drain registers beside the pins. With the means balanced,
-# hold on them at the fast corner can lie under the repair's margin where the
-# repair's hold buffers do not route, while the paths into the slices keep tens
-# of ps of hold. Add delay stages, one at a time, while hold out of the slices is
-# under the margin and hold into them stays above it by a stage.
+# hold on them at the fast corner can be negative where the repair's hold
+# buffers do not route, while the paths into the slices keep tens of ps of
+# hold. Add delay stages, one at a time, while hold out of the slices is
+# negative and hold into them stays above the repair's margin by a stage. The
+# repair takes hold from there to its margin. A stage more than that is not
+# added, because every stage also moves the mean clock arrival of the flat
+# layout, from which the top's port budgets count (run 45: two stages for a
+# 5 ps margin cost 1.1 ps of hold at the L1 ports in flat timing).
 proc edge_hold {direction} {
   set slices [get_cells -of_objects $::slice_pins]
   set worst ""
@@ -240,7 +244,7 @@ set out_hold [edge_hold from]
 set in_hold [edge_hold to]
 puts [format "trunk balance: hold at the fast corner %.1f ps out of the slices, %.1f ps into them" $out_hold $in_hold]
 set rounds 0
-while {$out_hold < $margin && $in_hold - $fast_step >= $margin && $rounds < $::env(TOP_TRUNK_BALANCE_ROUNDS)} {
+while {$out_hold < 0 && $in_hold - $fast_step >= $margin && $rounds < $::env(TOP_TRUNK_BALANCE_ROUNDS)} {
   if {[delay_stages] + 1 > $::env(TOP_TRUNK_MAX_DELAY_STAGES)} {
     error "trunk balance: [expr {[delay_stages] + 1}] delay stages would exceed TOP_TRUNK_MAX_DELAY_STAGES"
   }

@@ -40,6 +40,8 @@ module stb_checks
   longint  request_edge = -1;
   longint  release_edge = -1;
   longint  reset_seen_edge = -1000;
+  bit      reg_started = 1'b0;
+  bit      request_waiting = 1'b0;
 
   // core side, sampled at every clock edge
   always @(posedge clk) begin
@@ -124,6 +126,18 @@ module stb_checks
       release_edge = -1;
     end
     if (reg_ack !== 1'b1) release_edge = -1;
+
+    // match every acknowledge to a request of the master that still waits for one
+    // A request held through a reset waits again, because the block repeats the access
+    // after the reset and may acknowledge it a second time.
+    if (reg_edges_since_reset > 0) reg_started = 1'b1;
+    if (reg_started && reg_ack === 1'b1 && !ack_before) begin
+      if (!request_waiting) fail("reg_ack rose with no request waiting for it");
+      request_waiting = 1'b0;
+    end
+    if (reg_req !== 1'b1) request_waiting = 1'b0;
+    else if (!req_before || reg_edges_since_reset == 0) request_waiting = 1'b1;
+
     ack_before = (reg_ack === 1'b1);
     req_before = (reg_req === 1'b1);
   end

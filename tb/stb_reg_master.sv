@@ -29,8 +29,11 @@ module stb_reg_master
   end
 
   // one four-phase access
+  // With hold above 1, reg_req stays high until hold edges after the edge at which reg_ack
+  // rose, as a slow master may do, so that a reset can fall inside that window.
   task automatic access(input bit write, input logic [REG_ADDR_W-1:0] addr,
-                        input logic [REG_DATA_W-1:0] wdata, output logic [REG_DATA_W-1:0] rdata);
+                        input logic [REG_DATA_W-1:0] wdata, output logic [REG_DATA_W-1:0] rdata,
+                        input int hold = 0);
     int waited;
     busy = 1'b1;
     @(posedge reg_clk);
@@ -51,6 +54,7 @@ module stb_reg_master
     end
     rdata = reg_rdata;
     ack_time = $realtime;
+    if (hold > 1) repeat (hold - 1) @(posedge reg_clk);
     reg_req <= 1'b0;
 
     // wait for the acknowledge to fall
@@ -70,6 +74,10 @@ module stb_reg_master
 
   task automatic read(input logic [REG_ADDR_W-1:0] addr, output logic [REG_DATA_W-1:0] data);
     access(1'b0, addr, '0, data);
+  endtask
+
+  task automatic read_held(input logic [REG_ADDR_W-1:0] addr, input int hold, output logic [REG_DATA_W-1:0] data);
+    access(1'b0, addr, '0, data, hold);
   endtask
 
   // read and compare under a field mask

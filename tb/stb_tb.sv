@@ -24,7 +24,7 @@ module stb_tb;
 
   // reset values and field masks of the configuration registers
   localparam logic [31:0] CONTROL_RESET   = 32'h3;
-  localparam logic [31:0] THRESHOLD_RESET = 32'h8;
+  localparam logic [31:0] THRESHOLD_RESET = 32'h10;
   localparam logic [31:0] TIMEOUT_RESET   = 32'h4;
   localparam logic [31:0] CONTROL_FIELDS   = 32'h3;
   localparam logic [31:0] THRESHOLD_FIELDS = 32'h3f;
@@ -546,13 +546,62 @@ module stb_tb;
     end
   endtask
 
+  // a mask with some bytes but never all
+  function automatic mask_t partial_mask();
+    mask_t mask;
+    do mask = random_mask(); while (mask == '1);
+    return mask;
+  endfunction
+
+  // a pair in every cycle, each store to a new line of its own slice
+  task automatic feed_spread(input int cycles);
+    int first;
+    int second;
+    repeat (cycles) begin
+      while (u_driver.queue.size() < 24) begin
+        first = $urandom_range(0, SLICES - 1);
+        second = (first + $urandom_range(1, SLICES - 1)) % SLICES;
+        u_driver.push_store(new_line(first, random_bank()), random_data(), partial_mask());
+        u_driver.push_store(new_line(second, random_bank()), random_data(), partial_mask());
+      end
+      @(posedge clk);
+    end
+  endtask
+
   task automatic test_workload();
     longint start_stores;
     longint start_cycle;
     real    rate;
+    int     low_cycles;
     power_on();
     learn_arrays();
     clear_counters();
+
+    // Partial lines close only by the threshold or the idle timeout, which run here at
+    // their reset values, so this stream shows whether the reset threshold keeps up.
+    phase("spread stream of new partial lines, two stores per cycle at the reset configuration");
+    u_driver.pair_percent = 100;
+    fork
+      feed_spread(4300);
+      begin
+        wait_cycles(300);
+        start_stores = u_driver.store_transfers;
+        start_cycle = cycle;
+        low_cycles = 0;
+        repeat (4000) begin
+          @(posedge clk);
+          if (retire0_ready !== 1'b1) low_cycles++;
+        end
+        rate = real'(u_driver.store_transfers - start_stores) / real'(cycle - start_cycle);
+        $display("  spread stream: %0.3f stores per cycle over %0d cycles, retire ready low in %0d of them", rate,
+                 cycle - start_cycle, low_cycles);
+        if (rate < 2.0 || low_cycles > 0) begin
+          fail($sformatf("spread stream of new partial lines: %0.3f stores per cycle with the retire ready low in %0d cycles, expected 2.000 and none",
+                         rate, low_cycles));
+        end
+      end
+    join
+    wait_drained(2000, "spread stream");
 
     phase("sustained workload, two stores per cycle over the slices");
     u_driver.pair_percent = 100;
@@ -1047,7 +1096,8 @@ module stb_tb;
     phase("merges return their credit while the banks are busy");
     all_banks(READY_HOLD);
     u_driver.pair_percent = 0;
-    for (int n = 0; n < ENTRIES / 2; n++) u_driver.push_store(new_line(2, random_bank()), random_data(), '1);
+    // keep the free entries above the close threshold, so that the open line stays open
+    for (int n = 0; n < ENTRIES - THRESHOLD_RESET - 4; n++) u_driver.push_store(new_line(2, random_bank()), random_data(), '1);
     open_line = new_line(2, 0);
     u_driver.push_store(open_line, random_data(), 64'h1);
     wait_cycles(40);
@@ -1589,6 +1639,73 @@ module stb_tb;
     end
   endtask
 
+  // a reset while the master still holds the request of an acknowledged read
+  // The master lowers reg_req some cycles after the acknowledge, which may fall while the
+  // bridge repeats the held read after the reset. Its next accesses must each get their own
+  // acknowledge and data, in either order of write and read.
+  task automatic reset_in_hold(input reset_kind_t kind, input string name);
+    logic [31:0] data;
+    logic [31:0] threshold;
+    logic [31:0] timeout;
+    bit          holding;
+    int          errors_before;
+    string       failed;
+    string       accesses;
+    for (int order = 0; order < 2; order++) begin
+      accesses = (order == 0) ? "a write and two reads" : "a read, a write and a read";
+      phase($sformatf("%s reset while reg_req is held after a read is acknowledged, then %s", name, accesses));
+      failed = "";
+      for (int hold = 8; hold <= 16; hold++) begin
+        errors_before = errors;
+
+        // values that no other register holds
+        threshold = 32'(hold + 24);
+        timeout = 32'(hold + 48 + 16 * order);
+        u_reg.write(REG_THRESHOLD, threshold);
+        u_reg.write(REG_TIMEOUT, timeout);
+        if (kind != RESET_REGISTER) timeout = TIMEOUT_RESET;
+
+        // start the reset 0.6 ns after the edge at which reg_ack rises
+        holding = 1'b1;
+        fork
+          begin
+            u_reg.read_held(REG_ID, hold, data);
+            holding = 1'b0;
+          end
+          begin
+            @(posedge reg_ack);
+            #0.6;
+            case (kind)
+              RESET_CORE:     core_reset();
+              RESET_REGISTER: register_reset();
+              default:        both_reset();
+            endcase
+          end
+
+          // the repeated read may be acknowledged again while the request is still held
+          while (holding) begin
+            @(posedge reg_clk);
+            if (reg_ack === 1'b1 && reg_rdata !== ID_VALUE) begin
+              fail($sformatf("%s hold %0d: held read of ID acknowledged with %h", name, hold, reg_rdata));
+            end
+          end
+        join
+        if (data !== ID_VALUE) fail($sformatf("%s hold %0d: ID read %h before the reset", name, hold, data));
+
+        if (order == 1) u_reg.expect_value(REG_TIMEOUT, timeout, '1, $sformatf("%s hold %0d IDLE_TIMEOUT first", name, hold));
+        u_reg.write(REG_THRESHOLD, 32'd21);
+        u_reg.expect_value(REG_THRESHOLD, 32'd21, '1, $sformatf("%s hold %0d CLOSE_THRESHOLD written", name, hold));
+        if (order == 0) u_reg.expect_value(REG_TIMEOUT, timeout, '1, $sformatf("%s hold %0d IDLE_TIMEOUT", name, hold));
+        if (kind != RESET_REGISTER) wait_ready(60);
+        if (errors != errors_before) failed = {failed, $sformatf(" %0d", hold)};
+      end
+      if (failed == "") $display("  every hold from 8 to 16 cycles passed");
+      else $display("  holds that failed, in cycles:%s", failed);
+    end
+    u_reg.write(REG_THRESHOLD, THRESHOLD_RESET);
+    u_reg.write(REG_TIMEOUT, TIMEOUT_RESET);
+  endtask
+
   // resets at random times in traffic
   task automatic reset_in_traffic(input reset_kind_t kind, input string name, input int count);
     phase($sformatf("%s reset in mid-traffic from a random state", name));
@@ -1683,6 +1800,7 @@ module stb_tb;
 
     reset_in_traffic(kind, name, 4);
     reset_sweep(kind, name);
+    reset_in_hold(kind, name);
     first_access_after(kind, name);
 
     phase("traffic after the resets");

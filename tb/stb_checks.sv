@@ -84,7 +84,18 @@ module stb_checks
     end
   end
 
-  // register side, sampled at every register clock edge
+  // The request and the acknowledge change just after register clock edges, so
+  // they are sampled half a cycle later, where neither can race an edge. In a
+  // netlist whose flops hang on a copy of reg_clk, the master's change at an
+  // edge was otherwise seen at that same edge.
+  logic req_sampled = 1'b0;
+  logic ack_sampled = 1'b0;
+  always @(negedge reg_clk) begin
+    req_sampled = reg_req;
+    ack_sampled = reg_ack;
+  end
+
+  // register side, judged at every register clock edge
   always @(posedge reg_clk) begin
     last_reg_edge = $realtime;
     if (reg_rst_n !== 1'b1) reg_low_edges++;
@@ -95,22 +106,22 @@ module stb_checks
     else if (reg_edges_since_reset < 100) reg_edges_since_reset++;
 
     // no acknowledge while either domain is in reset
-    if (reg_low_edges >= 2 && reg_ack !== 1'b0) fail("reg_ack not low in register reset");
-    if (core_low_reg_edges >= 4 && reg_ack !== 1'b0) fail("reg_ack not low in core reset");
+    if (reg_low_edges >= 2 && ack_sampled !== 1'b0) fail("reg_ack not low in register reset");
+    if (core_low_reg_edges >= 4 && ack_sampled !== 1'b0) fail("reg_ack not low in core reset");
 
     // four-phase order
     if (reg_edges_since_reset > 4) begin
-      if ($isunknown(reg_ack)) fail("reg_ack is unknown");
-      if (reg_ack === 1'b1 && !ack_before && reg_req !== 1'b1 && !req_before) fail("reg_ack rose with no request");
-      if (reg_ack === 1'b0 && ack_before && reg_req === 1'b1) fail("reg_ack fell while reg_req was still high");
+      if ($isunknown(ack_sampled)) fail("reg_ack is unknown");
+      if (ack_sampled === 1'b1 && !ack_before && req_sampled !== 1'b1 && !req_before) fail("reg_ack rose with no request");
+      if (ack_sampled === 1'b0 && ack_before && req_sampled === 1'b1) fail("reg_ack fell while reg_req was still high");
     end
 
     // acknowledge within its bound of the request edge, or of the end of a reset
     reg_edge++;
     if (reg_edges_since_reset == 0) reset_seen_edge = reg_edge;
-    if (reg_req === 1'b1 && !req_before && reg_ack !== 1'b1) request_edge = reg_edge;
-    if (reg_req !== 1'b1 && req_before) release_edge = reg_edge;
-    if (reg_ack === 1'b1 && !ack_before && request_edge >= 0) begin
+    if (req_sampled === 1'b1 && !req_before && ack_sampled !== 1'b1) request_edge = reg_edge;
+    if (req_sampled !== 1'b1 && req_before) release_edge = reg_edge;
+    if (ack_sampled === 1'b1 && !ack_before && request_edge >= 0) begin
       if (reset_seen_edge < request_edge) begin
         if (reg_edge - request_edge > ACK_BOUND + 1) begin
           fail($sformatf("reg_ack rose %0d register cycles after the request", reg_edge - request_edge));
@@ -120,26 +131,26 @@ module stb_checks
       end
       request_edge = -1;
     end
-    if (ack_before && reg_ack === 1'b1 && release_edge >= 0 && reset_seen_edge < release_edge
+    if (ack_before && ack_sampled === 1'b1 && release_edge >= 0 && reset_seen_edge < release_edge
         && reg_edge - release_edge > ACK_BOUND) begin
       fail($sformatf("reg_ack still high %0d register cycles after reg_req fell", reg_edge - release_edge));
       release_edge = -1;
     end
-    if (reg_ack !== 1'b1) release_edge = -1;
+    if (ack_sampled !== 1'b1) release_edge = -1;
 
     // match every acknowledge to a request of the master that still waits for one
     // A request held through a reset waits again, because the block repeats the access
     // after the reset and may acknowledge it a second time.
     if (reg_edges_since_reset > 0) reg_started = 1'b1;
-    if (reg_started && reg_ack === 1'b1 && !ack_before) begin
+    if (reg_started && ack_sampled === 1'b1 && !ack_before) begin
       if (!request_waiting) fail("reg_ack rose with no request waiting for it");
       request_waiting = 1'b0;
     end
-    if (reg_req !== 1'b1) request_waiting = 1'b0;
+    if (req_sampled !== 1'b1) request_waiting = 1'b0;
     else if (!req_before || reg_edges_since_reset == 0) request_waiting = 1'b1;
 
-    ack_before = (reg_ack === 1'b1);
-    req_before = (reg_req === 1'b1);
+    ack_before = (ack_sampled === 1'b1);
+    req_before = (req_sampled === 1'b1);
   end
 
   // the acknowledge is a register clock flop

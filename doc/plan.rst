@@ -447,8 +447,11 @@ that loop and gets none back, so the threshold must keep R + L\ :sub:`T` = 13
 entries free, and three more cover the longest wait at a bank that four
 slices want. The reset value of ``cfg_close_threshold`` is therefore
 R + L\ :sub:`T` + 3 = 16, and every value from 16 up keeps two stores per
-cycle on a spread stream of partial lines. A lower value costs cycles on such
-a stream, and the idle timeout alone never keeps up with it.
+cycle on a spread stream of partial lines. The idle timeout alone never keeps
+up with such a stream. On the testbench's spread stream of new partial lines
+(four random streams a value, 4,000 cycles each), a threshold of 8 gave 1.79
+to 1.80 stores per cycle, and every value measured from 12 to 32 gave 2.000.
+Values under 16 rest on those streams alone, not on the derivation.
 
 Slice ports
 ===========
@@ -1149,6 +1152,15 @@ routing, because the estimates price the trunk's long nets about 20 ps slower
 than they route. The port budgets count from the mean arrival at the top's
 registers.
 
+The slices' drain outputs leave registers with a short clock-to-output and
+meet the spine's drain registers beside the pins, so with the means balanced
+their hold at the fast corner can be the first to fail. Where it is negative
+on the routed top, the balance adds one delay stage at a time while the paths
+into the slices, which keep tens of ps of hold, stay above the repair's
+margin by a stage. It stops once that hold is positive, because each stage
+also moves the mean clock arrival of the flat layout, from which the port
+budgets count in flat timing.
+
 The line registers of banks 0 and 7, at the die's ends, capture drain data
 that crosses the band from the spine and drive the L1 ports with over 150 ps
 to spare. A register tree built without the slices clocks them about 10 ps
@@ -1161,12 +1173,13 @@ of the period of their mean.
 
 The flow builds the trunk unless ``TOP_CLOCK_TRUNK=0`` is given (that setting
 leaves the whole top, slice pins included, to the tree builder). In the
-layout of record (run 43) the project's clock check reads the four slice
-pins at 157.7 to 161.8 ps at SS and the top's registers at 346.5 to 396.6 ps,
-the line registers of banks 0 and 7 at a mean of 389.4 and 392.8 ps and the
-spine's drain registers at a mean of 368.5 ps. The balance on the routed top
-left the slices' registers 6.9 ps before the top's by its own count, within
-half of its 17 ps stage. See the run record *Top clock trunk, trials*.
+layout of record (run 46) the project's clock check reads the four slice
+pins at 166.7 to 170.0 ps at SS and the top's registers at 332.7 to 380.8 ps.
+The balance on the routed top left the slices' registers 4.2 ps before the
+top's by the means, and then added one stage for hold out of the slices
+(-7.5 ps before it, +3.2 ps after it at FF), which leaves the slices'
+registers 15.3 ps after the top's. See the run records *Top clock trunk,
+trials* and *Top runs 44 to 46: register bridge and threshold*.
 
 Inside the slice the macro clock pins hang on the register tree, next to the
 registers that drive and capture them. Clock gating uses ICG cells through
@@ -1345,11 +1358,11 @@ repeaters.
      - 133,508
      - 77,708
      - 211,216 (83%)
-   * - As built (rebudgeted slice, top of run 43, the layout of record)
+   * - As built (rebudgeted slice, top of run 46, the layout of record)
      - 34,512
      - 138,048
-     - 84,890
-     - 222,938 (87%)
+     - 81,466
+     - 219,514 (86%)
 
 The slice places at 59% of its plan and the top at 126% of its plan, because
 the repeaters on the lane and drain buses come to about 18,000 cells. The
@@ -1364,11 +1377,15 @@ cutting function, because neither is allowed.
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``581cfcc``, the last change to ``rtl/``. The routed top
-of run 19 is built from it with no router violation, the bench, coverage and mutant
-checks pass on it at both levels in CI, and no run on record calls for a further change
-to the logic. From here on, an RTL change needs a reason from a report, a review or a
-failing test.
+The RTL was frozen at commit ``581cfcc``. The routed top of run 19 is built from it
+with no router violation, and the bench, coverage and mutant checks pass on it at both
+levels in CI. An RTL change after it needs a reason from a report, a review or a
+failing test. Commit ``5816949`` is the one such change: two failing cases of the
+testbench, a register access held across a reset and a spread stream of new partial
+lines, led to the register bridge's flag for a request that falls during a repeated
+access and to the threshold's reset value of 16 (see `Register bridge and resets`_
+and `Throughput floor`_). It touches only the top; the slice and the outline are as
+frozen.
 
 The outline is fixed at freeze. The slice outline of 122.688 x 92.340 um follows from its
 synthesized area at 62% utilization (see `Slice outline`_). Two slices and the 8.076 um

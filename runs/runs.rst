@@ -796,7 +796,7 @@ cells, with the global route repaired incrementally from run 8 on.
      - 0
      - 84,892
    * - 11:23
-     - Run 43, run 42 with the slew stage reading scan_mode's slews (layout of record)
+     - Run 43, run 42 with the slew stage reading scan_mode's slews (layout of record until run 46)
      - top-final
      - 6_1_fill
      - +0.9 est.
@@ -805,6 +805,37 @@ cells, with the global route repaired incrementally from run 8 on.
      - -
      - 0
      - 84,890
+   * - 22:59
+     - Run 44, the register bridge and threshold RTL from synthesis (not kept: hold)
+     - top-final
+     - 6_1_fill
+     - +1.3 est.
+     - 0.0
+     - -8.3 est.
+     - -
+     - 0
+     - 82,974
+   * - 23:41
+     - Run 45, run 44 with two trunk stages for hold out of the slices (not kept: flat
+       timing)
+     - top-final
+     - 6_1_fill
+     - +2.6 est.
+     - 0.0
+     - +5.2 est.
+     - -
+     - 0
+     - 81,779
+   * - 00:29
+     - Run 46, run 44 with one trunk stage for hold out of the slices (layout of record)
+     - top-final
+     - 6_1_fill
+     - +2.8 est.
+     - 0.0
+     - +5.2 est.
+     - -
+     - 0
+     - 81,466
 
 Run 10 drew each bump's supply pin on its strap, which removed the 111 "port not drawn"
 violations of run 9 and changed nothing else. Run 11 gave every slice's lookup lane pin a
@@ -859,3 +890,9 @@ are described in the run record *Top clock trunk, trials*. Run 41 adds the line 
 delay of the far banks to the trunk, and runs 42 and 43 mend the slew stage after
 routing; they are described in that record's sections *Run 41* and *Runs 42 and 43*.
 Run 43 replaces run 37 as the layout of record.
+
+Runs 44 to 46 were made on 2026-12-25 and 2026-12-26 (run 46 after midnight), after the
+RTL changes of the register bridge and the threshold's reset value, on a slice rebuilt
+from synthesis that gives the same views. They are described in the run record *Top
+runs 44 to 46: register bridge and threshold*. Run 46 replaces run 43 as the layout of
+record.

@@ -1,0 +1,130 @@
+=================================================
+Top runs 44 to 46: register bridge and threshold
+=================================================
+
+Two RTL changes of the top (commit ``5816949``) needed a new layout of the top. The
+register bridge no longer acknowledges a repeated access whose request fell while the
+repeat was in flight, and ``CLOSE_THRESHOLD`` resets to 16 instead of 8 (see the
+specification's sections *Register bridge and resets* and *Throughput floor*). The
+slice is unchanged; it was rebuilt from synthesis on this machine in the same session
+and gives the same views as before (mean register clock arrival 155.9 ps at a clock
+transition of 240 ps). The runs were made on 2026-12-25 and 2026-12-26, on four
+threads, with ``make top-final``; run 44 from synthesis, runs 45 and 46 from the repair
+stage in checkouts of their own, on copies of run 44's route.
+
+Run 44
+======
+
+Up to the route, run 44 is the committed flow of run 43 on the new netlist. It routed
+with no violation and stood at -70.2 ps setup and -7.6 ps hold before the repair. The
+trunk balance took no delay stage (the slices' registers 4.2 ps before the top's at
+SS, inside half a stage), where run 43 had taken one. The functional repair kept two
+rounds (setup -61.5, then -17.5 ps) and undid the third, and the slew stage's rounds
+took setup to +5.1 ps. Hold stayed at -7.5 ps through every round::
+
+   [INFO RCX-0910] Routed: setup slack -66.432, total -1562.505, hold slack -7.507, ...
+   final |       0 |     923 |            0 |    +0.1% |  -7.507 | -430.635 | g_spine\[1\].u_drain_spine.spine_data\[296\]$_DFF_P_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The 30 failing endpoints are drain spine registers of slice 1, fed straight from the
+slice's drain outputs (worst ``spine_data[296]``, -8.3 ps at FF). Those paths have
+634 ps of setup, so the repair was free to add hold buffers, but its buffers there
+did not route and went back with their rounds. The flow report ended at +1.3 ps setup
+and -8.3 ps hold, in both modes. Across the slice edge, hold into the slices stood at
++52.3 ps and setup at +83.6 ps out of the slices and +59.0 ps into them, so the slices'
+clock had room to move later.
+
+The trunk balance now adds delay stages after the mean balance while hold out of the
+slices is short at FF and hold into them keeps a stage above the repair's margin.
+
+Run 45
+======
+
+Run 45 added stages until hold out of the slices reached the repair's 5 ps margin::
+
+   trunk balance: hold at the fast corner -7.5 ps out of the slices, 52.5 ps into them
+   trunk balance: hold at the fast corner 3.2 ps out of the slices, 40.9 ps into them
+   trunk balance: hold at the fast corner 12.0 ps out of the slices, 30.8 ps into them
+   trunk balance: 2 delay stage(s); the slices' registers lie -32.0 ps before the top's at the slow corner
+
+The flow report read +2.6 ps setup and +5.2 ps hold, shift hold +5.2 ps, with no
+router violation and no pin over the slew limit, and every project check passed but
+flat timing. With the slices' registers 32 ps after the top's, the mean clock
+arrival of the flat layout, from which the top's port budgets count, moved later, and
+flat timing read -1.1 ps of hold at FF on the L1 bank data outputs (``l1_bank6_data[143]``
+and 7 more, in both modes). The balance now adds stages only while hold out of the
+slices is negative and leaves the rest to the repair.
+
+Run 46
+======
+
+Run 46 took one stage (hold out of the slices +3.2 ps, into them +40.9 ps; the slices'
+registers 15.3 ps after the top's at SS). The functional repair kept two rounds
+(setup -66.4, then +1.6 ps, hold +5.1 ps) and undid the third, which brought
+violations. The slew stage left no pin over the limit, and the shift session kept
+hold at +5.2 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Run 44
+     - Run 45
+     - Run 46
+   * - Trunk delay stages
+     - 0
+     - 2
+     - 1
+   * - Flow report, setup at SS / hold at FF
+     - +1.3 / -8.3 ps
+     - +2.6 / +5.2 ps
+     - +2.8 / +5.2 ps
+   * - Shift hold at FF
+     - -8.3 ps
+     - +5.2 ps
+     - +5.2 ps
+   * - Router violations
+     - 0
+     - 0
+     - 0
+   * - Top standard cells (SLVT share)
+     - 82,974 (6.3%)
+     - 81,779 (6.0%)
+     - 81,466 (6.1%)
+   * - Flat timing, func hold at FF
+     - not run
+     - -1.1 ps
+     - +5.2 ps
+   * - Flat timing, worst crossing hold at FF
+     - not run
+     - +12.1 ps
+     - +5.3 ps
+
+Every project check passed on run 46: the route stage (functional and shift reports),
+floorplan, SLVT and layers, the reserved M7 tracks (2,222 of 6,664 reserved,
+223,864 signal and 127,853 supply shapes, none on a reserved track), clock,
+equivalence of ``6_final``, four-state reset, scan shift through every chain, and
+flat timing::
+
+   func slow setup wns 2.8 tns 0.0
+   func slow hold wns 20.0 tns 0.0
+   func slow setup crossing 63.3 u_slice2 drain_req_entry0 out
+   func fast hold wns 5.2 tns 0.0
+   func fast hold crossing 5.3 u_slice1 drain_data out
+   shift slow hold wns 20.0 tns 0.0
+   shift fast hold wns 5.2 tns 0.0
+
+The clock check reads the top's registers at 332.7 to 380.8 ps and the four slice pins
+at 166.7 to 170.0 ps at SS. Run 46 is the layout of record; its sign-off is in the run
+record *Top sign-off runs*, section *Run 46*.
+
+Open
+====
+
+- The repair's hold buffers at the drain spine registers of slice 1 did not route in
+  run 44; the cause was not looked into further, and the trunk's delay stage stands in
+  for them.
+- Hold out of the slices at FF is the tightest crossing in flat timing (+5.3 ps), and
+  each trunk stage trades it against the L1 ports' hold, since the ports' budgets
+  count from the flat layout's mean clock arrival.

@@ -9,7 +9,7 @@ stb_slice,excepted_endpoints,0
 stb_slice,exceptions,4
 stb_slice,hold_slack_ns,0.005397
 stb_slice,period_ns,0.833
-stb_slice,power_mw,27.0948
+stb_slice,power_mw,27.676
 stb_slice,setup_slack_ns,0.027675
 stb_slice,synth_cells,27345
 stb_slice,timed_endpoints,32144
@@ -17,16 +17,16 @@ stb_slice,wire_length_um,308199
 stb_top,bench_drain_latency_cycles,6
 stb_top,bench_retire_latency_cycles,6
 stb_top,bench_stores_per_cycle,2
-stb_top,cell_area_um2,10895.6
+stb_top,cell_area_um2,10666.5
 stb_top,core_area_um2,139911
 stb_top,die_area_um2,139911
-stb_top,excepted_endpoints,1208
+stb_top,excepted_endpoints,1210
 stb_top,exceptions,16
-stb_top,hold_slack_ns,0.004042
+stb_top,hold_slack_ns,0.002855
 stb_top,max_delays_ns,7.083
 stb_top,period_ns,0.833
-stb_top,power_mw,161.019
-stb_top,setup_slack_ns,0.013427
-stb_top,synth_cells,39511
-stb_top,timed_endpoints,68546
-stb_top,wire_length_um,3.07065e+06
+stb_top,power_mw,164.915
+stb_top,setup_slack_ns,0.008536
+stb_top,synth_cells,39532
+stb_top,timed_endpoints,68551
+stb_top,wire_length_um,3.05214e+06

@@ -736,3 +736,90 @@ it); ``signoff lock`` in the project's checkout passes. The figures of this run 
 its parts were run one by one in that checkout (the slice's and the top's whole runs
 above, and every project check on run 43, all passing). ``make handoff`` then wrote the
 15 hand-off views of run 43 from that build (12:27 to 12:33), running no stage again.
+
+Run 46
+======
+
+Run 46 is the layout of record from 2026-12-26: commit ``691afd3``, with the register
+bridge's flag and the threshold's new reset value in the RTL and one trunk delay stage
+for hold out of the slices (see the run record *Top runs 44 to 46: register bridge and
+threshold*). It was built in a separate checkout with ``build`` linked to a folder of
+its own, on four threads, on a slice rebuilt from synthesis in the same session. No
+clean-clone trial of ``.ci/run`` was made on it.
+
+The slice's first whole run there (00:44 to 01:05) failed only ``record``: the power
+figure had moved from 27.095 to 27.676 mW (est.) with the workload's new spread stream,
+beyond its tolerance of 0.542 mW. Its run with ``--record`` (02:27 to 02:47, on the
+testbench of commit ``f3c630e``) passed:
+
+::
+
+   SIGNOFF PASS stb_slice: 26 passed; not applicable: lock, frozen, antenna, rebuilt,
+   levels, goals, faults, record
+
+The top's first whole run with ``--record`` (01:05, stopped at 02:25 once drc was all
+that was left) failed ``gatesim``: the reset runs' new case at a hold of 14 cycles, on
+both netlists and every seed, with "reg_ack rose with no request". A trace of the
+synthesized netlist showed the bridge right. The repeated read completed at the edge
+at which the master lowered ``reg_req``, and ``reg_ack`` rose with the request high as
+the bridge sampled it. In the netlist the flops hang on a copy of ``reg_clk``, and the
+simulator ran the testbench's port checker after the master's change at that edge. The
+checker now samples the request and the acknowledge at the falling edge (commit
+``f3c630e``), and the three reset runs pass on the synthesized netlist. A master that
+drove the port 1 ns after the edge was tried first and dropped, because the RTL
+bench then read the data of the previous access in its register runs; that was not
+looked into.
+
+The top's second whole run with ``--record`` (``--out build/signoff/stb_top_record2``,
+02:48 to 04:25) passed:
+
+::
+
+   PASS  gatesim      24 of 24 items passed, 981 s
+   PASS  slack        45 of 45 items passed, 1281 s
+   PASS  ir           2 of 2 items passed, 2774 s
+   PASS  lvs          7 of 7 items passed, 3837 s
+   PASS  routing      6 of 6 items passed, 5787 s
+   PASS  drc          3 of 3 items passed, 5834 s
+           note: the deck ran on 284 of the die's 1419 windows; --seed draws others
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS stb_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 43
+     - Run 46
+   * - Setup at SS, func
+     - +13.4 ps
+     - +8.5 ps
+   * - Hold, worst of modes and corners
+     - +4.0 ps
+     - +2.9 ps (func at FF)
+   * - Worst slew at SS (limit 320 ps)
+     - 301.2 ps
+     - 305.6 ps
+   * - Port skew at the port registers (limit 41.7 ps)
+     - 29.1 ps
+     - 27.3 ps
+   * - Static drop, VDD / VSS (limit 2.0%)
+     - 0.97% / 1.41%
+     - 0.99% / 1.44%
+   * - Power on the sustained workload (est.)
+     - 161.0 mW
+     - 164.9 mW
+
+The mutants check passed with two survivors noted, which no test kills
+yet: ``g_spine[3].u_drain_spine.spine_valid`` stuck at 1 (``stb_drain_spine.sv``, line
+24) and an ``older_ready`` term of the age matrix stuck at 0 (``stb_slice_age_matrix.sv``,
+line 56, rank 30 of slice 0).
+
+``lock`` is not applicable in that folder; ``signoff lock`` in the project's checkout
+passes. The figures of both runs are in ``runs/signoff.csv``. ``make signoff`` was not
+run as one job on commit ``691afd3``: its parts were run one by one in that checkout
+(the two whole runs above and every project check on run 46, all passing). ``make
+handoff-views`` wrote the 15 hand-off views of run 46 from that build (01:06 to 01:15),
+running no stage again. No second whole run compared the recorded figures, and drc drew
+only its default 284 windows on run 46.

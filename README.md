@@ -4,48 +4,49 @@ Sabalpalm-STB is the coalescing write-combining store buffer that sits between a
 
 ![Routed top level](doc/images/stb_top_layout.png)
 
-The picture shows the routed and repaired top (run 43) with the four slice abstracts, east copies R0 and west copies MY, around the spine, the north band and its eight L1 bank pin groups. The darker boxes in the spine are the placement regions of the retire registers (south), the four slices' drain spine registers and the arbiter. M7 is drawn over the rest; the supply grid is left out.
+The picture shows the routed and repaired top (run 46) with the four slice abstracts, east copies R0 and west copies MY, around the spine, the north band and its eight L1 bank pin groups. The darker boxes in the spine are the placement regions of the retire registers (south), the four slices' drain spine registers and the arbiter. M7 is drawn over the rest; the supply grid is left out.
 
 ## Status
 
-Both levels are routed at 833 ps and streamed to GDS. The slice, with its port budgets rebudgeted once from flat timing, passes its whole sign-off. The top of record is run 43, the first clocked as the plan's Clocking section gives: the tree builder builds the top's own register tree, and a trunk up the spine with one tap a slice pair and equal branches reaches the four slice clock pins within 4.1 ps, balanced to the top's registers on the routed top. The line registers of banks 0 and 7 are clocked about 21 ps after the spine's drain registers that feed them (two and three delay stages after their line clock gates), since without that the repair after routing fell 6 to 28 ps short on those paths (runs 38 to 40). Run 43 routes with no router violation, its flow report reads +0.9 ps setup and +5.2 ps hold, and flat timing meets in every mode and corner. Its slew stage after routing now repairs setup to its margin before its trials as well as after them and reads `scan_mode`'s slews as well as `scan_en`'s; run 41 (the same trunk) failed sign-off's electrical check on 200 pins because every trial on data nets had been taken back, and run 42 on one `scan_mode` buffer input. The top's whole sign-off of run 43 passed twice, first with `--record` (SIGNOFF PASS, 28 checks, electrical, ir, lvs and drc included), so that its figures replace run 37's, then comparing them (SIGNOFF PASS, 29 checks; `lock` not applicable in that folder, LOCK PASS in the checkout), and a clean-clone CI trial of commit `8abfccc` rebuilt the top byte for byte. `make signoff` was not run as one job on this flow; its parts were run one by one on run 43 (see the run record *Top sign-off runs*, section *Run 43*). The drc check draws 284 of the top's 1,419 windows a run; on run 43 three draws pass (the default and `--seed 2` and `3`, 555 distinct windows), and on run 37 seven draws covered 744 windows between them. Windows that no draw held were not checked. `signoff/pending` is empty. The repair after routing still takes back rounds whose edits do not route (the third functional round of runs 41 to 43), and its outcome varies between close layouts; the cause is not found. The RTL is frozen at commit `581cfcc` (see the plan's RTL freeze section); from here on an RTL change needs a reason from a report, a review or a failing test.
+Both levels are routed at 833 ps and streamed to GDS. The slice, with its port budgets rebudgeted once from flat timing, passes its whole sign-off. The top of record is run 46, built after two RTL changes of the top: the register bridge no longer acknowledges a repeated access whose request fell while the repeat was in flight (an acknowledged access held across a reset had acknowledged the master's next request with the old data), and `CLOSE_THRESHOLD` resets to 16 instead of 8, the figure that the specification's Throughput floor derives for a spread stream of partial lines. The top is clocked as the plan's Clocking section gives: the tree builder builds the top's own register tree, and a trunk up the spine with one tap a slice pair and equal branches reaches the four slice clock pins within 3.3 ps. The balance on the routed top now also adds a delay stage while hold out of the slices is negative at FF; run 44, balanced by the means alone, read -8.3 ps there, and the repair's hold buffers at slice 1's drain spine registers did not route. Run 46 routes with no router violation, its flow report reads +2.8 ps setup, and +5.2 ps hold in both the functional and the shift constraints, and flat timing meets in every mode and corner. CI now judges the repaired top's shift slack as well as its functional slack, and checks every M7 shape of the routed top against the reserved tracks (none of 223,864 signal and 127,853 supply shapes lies on one of the 2,222 reserved tracks). The slice's whole sign-off with `--record` gave SIGNOFF PASS (26 checks), and the top's whole run of run 46 with `--record` gave SIGNOFF PASS (28 checks, gatesim, electrical, ir, lvs and drc included; `lock` not applicable in that folder, LOCK PASS in the checkout). No second run compared those figures, `make signoff` was not run as one job (its parts were run one by one), and drc drew its default 284 of the top's 1,419 windows on run 46; windows that no draw held were not checked. Mutants pass with two survivors that no test kills yet (see the run record *Top sign-off runs*, section *Run 46*). `signoff/pending` is empty. The repair after routing still takes back rounds whose edits do not route, and its outcome varies between close layouts; the cause is not found. The RTL was frozen at commit `581cfcc` and changed since only for the two faults above (commit `5816949`; see the plan's RTL freeze section).
 
 | area | state |
 |---|---|
 | specification, interface, review table | written (`doc/`) |
 | protocol models | both pass; each review fault gives a counterexample (`make model-faults`) |
-| RTL | frozen at `581cfcc`, ENTRIES = 32, with the spine register on the drain buses |
-| testbench | twelve runs, all passing; coverage and mutants pass at both levels and run in CI |
+| RTL | frozen at `581cfcc`, changed once since at `5816949` (register bridge, threshold reset value), ENTRIES = 32, with the spine register on the drain buses |
+| testbench | twelve runs, all passing; each reset run includes a reset in the hold phase of an acknowledged read, and the workload a spread stream of new partial lines; coverage and mutants pass at both levels and run in CI |
 | slice layout | routed and streamed to GDS with 0 router violations |
-| top layout | clock trunk to the slices, routed with 0 router violations, repaired after routing (timing, then slew, with the flow's cell list), M7 strap ends carried past their vias, streamed to GDS (run 43, from commit `8abfccc`) |
-| sign-off | slice: SIGNOFF PASS (27 checks); top: SIGNOFF PASS (29 checks, run 43), drc passing on three draws of 284 windows (default, seeds 2 and 3; 555 distinct windows); `make signoff` last run as one job on run 37 (commit `ffb402a`), where every part passed |
+| top layout | clock trunk to the slices, routed with 0 router violations, repaired after routing (timing, then slew, with the flow's cell list), M7 strap ends carried past their vias, streamed to GDS (run 46, from commit `691afd3`) |
+| sign-off | slice: SIGNOFF PASS (26 checks, `--record`); top: SIGNOFF PASS (28 checks, `--record`, run 46), drc passing on its default draw of 284 windows; `make signoff` last run as one job on run 37 (commit `ffb402a`), where every part passed |
 
 ## Targets and measured results
 
-Slack, power and drop that rest on the typical-only SRAM Liberty, or on slice views made from it, are estimates (est.). Slice figures are from the whole sign-off run of the rebudgeted slice on 2026-12-24 (SIGNOFF PASS). Top figures are from run 43, built from commit `8abfccc`, its whole sign-off run of 2026-12-25 and its flat timing. The runs are listed in the run list (*Runs*), and described in the run records *Top clock trunk, trials* (sections *Run 41* and *Runs 42 and 43*) and *Top sign-off runs* (section *Run 43*).
+Slack, power and drop that rest on the typical-only SRAM Liberty, or on slice views made from it, are estimates (est.). Slice figures are from the slice's whole sign-off run with `--record` of 2026-12-26 (SIGNOFF PASS), on the slice rebuilt from commit `691afd3`. Top figures are from run 46, built from commit `691afd3`, its whole sign-off run of 2026-12-26 and its flat timing. The runs are listed in the run list (*Runs*), and described in the run records *Top runs 44 to 46: register bridge and threshold* and *Top sign-off runs* (section *Run 46*).
 
 | target | limit | slice | top |
 |---|---|---|---|
-| setup slack at SS, func, 833 ps | at least 0 | +27.7 ps (est.) | +13.4 ps sign-off, +0.9 ps flow report (est.) |
-| hold slack at FF | at least 0 | +5.4 ps (est.) | +4.0 ps sign-off, every mode (est.) |
-| flat timing across both levels | closes in every mode and corner | | closes: func +0.9 ps setup at SS, +20.0 ps hold at SS and +2.4 ps at FF; shift +0.7 ps hold at FF; every path across a slice edge meets, worst +60.5 ps setup and +7.5 ps hold (est.) |
-| top clock to the slices | trunk with symmetric taps, top tree balanced to the slices' insertion delay | | met: trunk with one tap a slice pair, slice pins at 157.7 to 161.8 ps in the clock check at SS; the slices' registers 6.9 ps before the top's mean by the balance step (one delay stage is 17.1 ps); top registers at 346.5 to 396.6 ps, the line registers of banks 0 and 7 delayed on purpose |
+| setup slack at SS, func, 833 ps | at least 0 | +27.7 ps (est.) | +8.5 ps sign-off, +2.8 ps flow report (est.) |
+| hold slack at FF | at least 0 | +5.4 ps (est.) | +2.9 ps sign-off, every mode (est.) |
+| flat timing across both levels | closes in every mode and corner | | closes: func +2.8 ps setup at SS, +20.0 ps hold at SS and +5.2 ps at FF; shift +5.2 ps hold at FF; every path across a slice edge meets, worst +63.3 ps setup and +5.3 ps hold (est.) |
+| top clock to the slices | trunk with symmetric taps, top tree balanced to the slices' insertion delay | | met: trunk with one tap a slice pair, slice pins at 166.7 to 170.0 ps in the clock check at SS; by the means the slices' registers lay 4.2 ps before the top's, and one delay stage for hold out of the slices leaves them 15.3 ps after; top registers at 332.7 to 380.8 ps, the line registers of banks 0 and 7 delayed on purpose |
 | router violations | 0 | 0 | 0 |
-| global route overflow | 0 | 0 after repair | 48,948 tracks (the detailed route ends clean) |
-| slew limit (320 ps at SS) | no pin over | met | met at SS, TT and FF (worst 301.2 ps at SS) |
-| port skew at the port registers | within the port budgets | met | met (29.1 ps of 41.7 ps at SS) |
-| static IR drop | 1.0% slice, 2.0% top, 3% together | 0.74% (est.) | VDD 0.97%, VSS 1.41%; 2.15% with the slice's (est.) |
-| power on the sustained workload | | 27.1 mW (est.) | 161.0 mW (est.) |
-| sustained stores per cycle | at least 2.0 | | 2.000 (bench workload) |
+| global route overflow | 0 | 0 after repair | 49,521 tracks (the detailed route ends clean) |
+| slew limit (320 ps at SS) | no pin over | met | met at SS, TT and FF (worst 305.6 ps at SS) |
+| port skew at the port registers | within the port budgets | met | met (27.3 ps of 41.7 ps) |
+| static IR drop | 1.0% slice, 2.0% top, 3% together | 0.74% (est.) | VDD 0.99%, VSS 1.44%; 2.18% with the slice's (est.) |
+| power on the sustained workload | | 27.7 mW (est.) | 164.9 mW (est.) |
+| sustained stores per cycle | at least 2.0 | | 2.000 (bench workload, with the spread stream of new partial lines at the reset configuration) |
 | retire to array latency | at most 6 cycles | | 6 |
 | grant to L1 port latency | at most 6 cycles | | 6 |
-| placed cells | at most 105,000 slice, 90,000 top | 34,512 (+2,933 taps) | 84,890 (+ taps) |
-| planned placed cells | 255,000 in all | 222,938 in all as built, ENTRIES at its top value of 32 | |
+| placed cells | at most 105,000 slice, 90,000 top | 34,512 (+2,933 taps) | 81,466 (+ taps) |
+| planned placed cells | 255,000 in all | 219,514 in all as built, ENTRIES at its top value of 32 | |
 | slice utilization | 62% | 61.2% | |
 | channel between slices | at most 10 um | | 8.08 um |
-| SLVT share | at most 28% | 8.7% | 6.9% |
+| SLVT share | at most 28% | 8.7% | 6.1% |
 | scan chain length | at most 600 flops | 16 chains, longest 435 | 24 chains, longest 512 |
-| routing layers | M1 to M6 slice, M1 to M7 top, M8 and M9 power | signals end at M6 | signals end at M7, every third M7 track reserved |
+| routing layers | M1 to M6 slice, M1 to M7 top, M8 and M9 power | signals end at M6 | signals end at M7 |
+| reserved M7 tracks | every third M7 track of the top free of the block's shapes | | met: 2,222 of 6,664 tracks reserved, no signal (223,864) or supply (127,853) M7 shape on one |
 
 ## Running it
 
@@ -53,12 +54,12 @@ The test command, which CI runs on every landing, is:
 
     make ci
 
-It runs `signoff lock` and reads the documents. Beside the layout, it runs the sign-off's design, bench, coverage and mutant checks at both levels (about 25 minutes). The layout part synthesizes, places and routes both levels at full size, the top on the routed slice's views, repairs the routed top, and fails on a router violation or negative slack after routing (after the repair, for the top) that `signoff/pending` does not list. It then runs the sign-off's early checks on each placed level, proves the last netlist of each level equal to its RTL, and runs the project's own checks: floorplan and scan targets, four-state reset, scan shift through every chain, SLVT share and routing layers, clock tree structure, and the bad inputs on which each of them and the flat timing script must fail. A clean-clone run took about 47 minutes on four threads a job.
+It runs `signoff lock` and reads the documents. Beside the layout, it runs the sign-off's design, bench, coverage and mutant checks at both levels (about 25 minutes). The layout part synthesizes, places and routes both levels at full size, the top on the routed slice's views, repairs the routed top, and fails on a router violation or negative slack after routing (after the repair, for the top, in the functional and the shift constraints) that `signoff/pending` does not list. It then runs the sign-off's early checks on each placed level, proves the last netlist of each level equal to its RTL, and runs the project's own checks: floorplan and scan targets, four-state reset, scan shift through every chain, SLVT share and routing layers, the top's M7 shapes against the reserved tracks, clock tree structure, and the bad inputs on which each of them and the flat timing script must fail. A clean-clone run took about 47 minutes on four threads a job.
 
 Outside CI:
 
-- `make signoff` builds both levels to GDS from what is committed, runs the whole sign-off of the slice and then of the top, flat timing across both levels and the project's own checks of what the sign-off does not measure (floorplan, threshold voltage and layer, clock and routed-stage checks, equivalence, the four-state reset and the scan shift). Every part runs even when one before it fails; the target then fails and names each part that failed. Its failures are the next work.
-- `make handoff` writes the hand-off views of both final layouts (LEF, Liberty for each corner from a session of its own, netlist, SPEF) and lists them in a manifest. On run 43 it wrote all 15 views (top and slice LEF, Liberty at the slow and fast corners, netlists, SPEF, GDS and constraints).
+- `make signoff` builds both levels to GDS from what is committed, runs the whole sign-off of the slice and then of the top, flat timing across both levels and the project's own checks of what the sign-off does not measure (floorplan, threshold voltage and layer, reserved M7 tracks, clock and routed-stage checks, equivalence, the four-state reset and the scan shift). Every part runs even when one before it fails; the target then fails and names each part that failed. Its failures are the next work.
+- `make handoff` writes the hand-off views of both final layouts (LEF, Liberty for each corner from a session of its own, netlist, SPEF) and lists them in a manifest. On run 46 it wrote all 15 views (top and slice LEF, Liberty at the slow and fast corners, netlists, SPEF, GDS and constraints).
 - `make flat-timing` times the top with its four slices flat, with extracted parasitics, in `func` and `shift` at the slow and fast corners.
 - `make model` runs the protocol models; `make help` lists the other targets.
 

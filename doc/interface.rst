@@ -441,8 +441,8 @@ part of the buffer is in reset.
 ``reg_ack`` is low from the fourth ``reg_clk`` edge after ``rst_n`` falls,
 and a register access waits until the reset is over, as described below.
 After the reset, every register holds its reset value, and a write made
-before the reset is lost unless its request is still held when the reset
-ends.
+before the reset is lost unless its request is still held at the fifth
+``reg_clk`` edge after the reset ends.
 
 Register-port reset
 -------------------
@@ -459,8 +459,9 @@ through its synchronizers. An access that was not acknowledged when a reset
 started is performed after the reset ends, provided you still hold
 ``reg_req`` high. It may then be performed twice, which does no harm because
 no register has a read side effect and a repeated write stores the same
-value. If you lower ``reg_req`` during the reset, the access may have been
-performed once or not at all.
+value. If you lower ``reg_req`` during the reset or before the fifth
+``reg_clk`` edge after it ends, the access may have been performed once or
+not at all.
 
 An acknowledge that was already high when a reset started falls as given
 above. ``reg_ack`` and ``reg_rdata`` change only just after a ``reg_clk``
@@ -468,11 +469,12 @@ edge, so a value you sampled while ``reg_ack`` was high is valid. If you had
 not yet seen the acknowledge, keep ``reg_req`` high and the access completes
 after the reset.
 
-An access that was acknowledged and is still held when the reset ends is
-performed again, and ``reg_ack`` rises again if you still hold ``reg_req``
-when it completes. A held write is therefore made again after a core reset.
-If you lower ``reg_req`` before that repeat completes, the block gives no
-acknowledge for it. Your next request waits until the repeat is done and is
+An access that was acknowledged and is still held at the fifth ``reg_clk``
+edge after the reset ends is performed again, and ``reg_ack`` rises again if
+you still hold ``reg_req`` when it completes. A write held that long is
+therefore made again after a core reset. If you lower ``reg_req`` before
+that edge, it may or may not be performed again, and if you lower it before
+the repeat completes, the block gives no acknowledge for it. Your next request waits until the repeat is done and is
 then performed and acknowledged with its own data.
 
 Where requests meet

@@ -448,10 +448,8 @@ entries free, and three more cover the longest wait at a bank that four
 slices want. The reset value of ``cfg_close_threshold`` is therefore
 R + L\ :sub:`T` + 3 = 16, and every value from 16 up keeps two stores per
 cycle on a spread stream of partial lines. The idle timeout alone never keeps
-up with such a stream. On the testbench's spread stream of new partial lines
-(four random streams a value, 4,000 cycles each), a threshold of 8 gave 1.79
-to 1.80 stores per cycle, and every value measured from 12 to 32 gave 2.000.
-Values under 16 rest on those streams alone, not on the derivation.
+up with such a stream. The sustained workload of the testbench begins with
+one at the reset configuration.
 
 Slice ports
 ===========
@@ -645,8 +643,10 @@ the other's own clock edges. While a domain sees either reset, it holds its
 half of the bridge idle, and ``reg_ack`` stays low. On the port side this
 drops the request flag during a core reset as well, so that an access the
 master gave up during the reset is not performed later and acknowledged to
-its next request. A request still held when the reset ends starts again,
-even one that was acknowledged before the reset. If ``reg_req`` falls while
+its next request. The port side starts a request only once it sees both
+domains out of reset through the synchronizers, up to four ``reg_clk``
+edges after the reset ends, so a request still held at the fifth edge
+starts again, even one that was acknowledged before the reset. If ``reg_req`` falls while
 that access is in flight, the port side notes it in a flag and does not
 raise ``reg_ack`` when the access completes. The flag clears when the next
 access starts and on the register-port reset. The bridge then goes idle and
@@ -1037,29 +1037,31 @@ Pins
      - L1 banks 0 to 7, west to east, 682 each, ready at the end nearest the
        spine
      - 5,456
-     - 6,054 on M5, M7
-     - 90%
+     - 10,445 on M3, 7,763 on M5
+     - 30%
    * - South
      - Retire 0, fence, ``clk`` and ``rst_n`` at the center, retire 1, all
        within the spine
      - 1,240
-     - 2,220 on M5, M7
-     - 56%
+     - 4,378 on M3, 3,291 on M5
+     - 16%
    * - West
      - Register port, ``reg_clk``, ``reg_rst_n`` and scan, within the band
      - 263
-     - 1,825 on M4, M6
-     - 14%
+     - 2,627 on M4, 1,971 on M6
+     - 6%
    * - East
      - None
      - 0
      -
      -
 
-Places are every second track of the free tracks along the edge or the
-stated part of it. Pins on M7 keep off the reserved tracks. Pins on the
-north and south edges keep 0.12 um clear of each M7 strap pair, because the
-pair's via stacks reach down to the edge rails there. A pin beside a stack
+Places are the tracks of the edge's two pin layers along the edge or the
+stated part of it. The pins take the two layers in turn and spread evenly
+over each layer's places. No pin is on M7. Pins on the north and south edges
+keep 0.12 um clear of each M7 strap pair, and the places there leave those
+tracks out, because the pair's via stacks reach down to the edge rails
+there. A pin beside a stack
 breaks the metal spacing rule, and where a pin stood in its way the grid
 left the stack out, which starved the edge row of supply.
 
@@ -1380,12 +1382,10 @@ RTL freeze
 The RTL was frozen at commit ``581cfcc``. The routed top of run 19 is built from it
 with no router violation, and the bench, coverage and mutant checks pass on it at both
 levels in CI. An RTL change after it needs a reason from a report, a review or a
-failing test. Commit ``5816949`` is the one such change: two failing cases of the
-testbench, a register access held across a reset and a spread stream of new partial
-lines, led to the register bridge's flag for a request that falls during a repeated
-access and to the threshold's reset value of 16 (see `Register bridge and resets`_
-and `Throughput floor`_). It touches only the top; the slice and the outline are as
-frozen.
+failing test. Commit ``5816949`` is the one such change. It adds the register
+bridge's flag for a request that falls during a repeated access and sets the
+threshold's reset value to 16 (see `Register bridge and resets`_ and `Throughput
+floor`_). It touches only the top; the slice and the outline are as frozen.
 
 The outline is fixed at freeze. The slice outline of 122.688 x 92.340 um follows from its
 synthesized area at 62% utilization (see `Slice outline`_). Two slices and the 8.076 um

@@ -12,6 +12,17 @@ transition of 240 ps). The runs were made on 2026-12-25 and 2026-12-26, on four
 threads, with ``make top-final``; run 44 from synthesis, runs 45 and 46 from the repair
 stage in checkouts of their own, on copies of run 44's route.
 
+Threshold on the testbench
+==========================
+
+The reset value of 16 comes from the specification's derivation. Before it was
+set, the testbench's spread stream of new partial lines (four random streams a value,
+4,000 cycles each, after 300 cycles) gave 1.79 to 1.80 stores per cycle at a threshold
+of 8, with about 400 cycles of ready low, and 2.000 at every value measured from 12 to
+32.
+At 16 the eight streams of the workload give 2.000 with no ready-low cycle. Values of
+9 to 11 were not measured, and the stream does not tell 12 to 15 from 16.
+
 Run 44
 ======
 

@@ -8,7 +8,7 @@ The picture shows the routed and repaired top (run 46) with the four slice abstr
 
 ## Status
 
-Both levels are routed at 833 ps and streamed to GDS. The slice, with its port budgets rebudgeted once from flat timing, passes its whole sign-off. The top of record is run 46, built after two RTL changes of the top: the register bridge no longer acknowledges a repeated access whose request fell while the repeat was in flight (an acknowledged access held across a reset had acknowledged the master's next request with the old data), and `CLOSE_THRESHOLD` resets to 16 instead of 8, the figure that the specification's Throughput floor derives for a spread stream of partial lines. The top is clocked as the plan's Clocking section gives: the tree builder builds the top's own register tree, and a trunk up the spine with one tap a slice pair and equal branches reaches the four slice clock pins within 3.3 ps. The balance on the routed top now also adds a delay stage while hold out of the slices is negative at FF; run 44, balanced by the means alone, read -8.3 ps there, and the repair's hold buffers at slice 1's drain spine registers did not route. Run 46 routes with no router violation, its flow report reads +2.8 ps setup, and +5.2 ps hold in both the functional and the shift constraints, and flat timing meets in every mode and corner. CI now judges the repaired top's shift slack as well as its functional slack, and checks every M7 shape of the routed top against the reserved tracks (none of 223,864 signal and 127,853 supply shapes lies on one of the 2,222 reserved tracks). The slice's whole sign-off with `--record` gave SIGNOFF PASS (26 checks), and the top's whole run of run 46 with `--record` gave SIGNOFF PASS (28 checks, gatesim, electrical, ir, lvs and drc included; `lock` not applicable in that folder, LOCK PASS in the checkout). No second run compared those figures, `make signoff` was not run as one job (its parts were run one by one), and drc drew its default 284 of the top's 1,419 windows on run 46; windows that no draw held were not checked. Mutants pass with two survivors that no test kills yet (see the run record *Top sign-off runs*, section *Run 46*). `signoff/pending` is empty. The repair after routing still takes back rounds whose edits do not route, and its outcome varies between close layouts; the cause is not found. The RTL was frozen at commit `581cfcc` and changed since only for the two faults above (commit `5816949`; see the plan's RTL freeze section).
+Both levels are routed at 833 ps and streamed to GDS. The RTL was frozen at commit `581cfcc` and changed once since, at commit `5816949`, which adds the register bridge's flag for a request that falls during a repeated access and sets `CLOSE_THRESHOLD`'s reset value to 16 (see the specification's RTL freeze section). The slice, with its port budgets rebudgeted once from flat timing, passes its whole sign-off. The top of record is run 46, built from commit `691afd3` and clocked as the specification's Clocking section gives: the tree builder builds the top's own register tree, a trunk up the spine with one tap a slice pair and equal branches reaches the four slice clock pins within 3.3 ps, and the balance on the routed top adds a delay stage while hold out of the slices is negative at FF (one stage in run 46). Run 46 routes with no router violation, its flow report reads +2.8 ps setup and +5.2 ps hold in both the functional and the shift constraints, and flat timing meets in every mode and corner. CI judges the repaired top's functional and shift slack, and checks every M7 shape of the routed top against the 2,222 reserved tracks. The slice's whole sign-off with `--record` gives SIGNOFF PASS (26 checks), and the top's whole run of run 46 with `--record` gives SIGNOFF PASS (28 checks, gatesim, electrical, ir, lvs and drc included; `lock` not applicable in that folder, LOCK PASS in the checkout). No second run compared those figures, `make signoff` was not run as one job (its parts were run one by one), and drc drew its default 284 of the top's 1,419 windows on run 46; windows that no draw held were not checked. Mutants pass with two survivors that no test kills yet (see the run record *Top sign-off runs*, section *Run 46*). `signoff/pending` is empty. The repair after routing still takes back rounds whose edits do not route, and its outcome varies between close layouts; the cause is not found.
 
 | area | state |
 |---|---|

@@ -793,6 +793,7 @@ module stb_tb;
     int    window[$];
     int    bank;
     int    gaps;
+    int    chosen[$];
     power_on();
     learn_arrays();
     set_idle_close(1'b0);
@@ -837,6 +838,54 @@ module stb_tb;
       end
       wait_drained(200, "older line ready at a grant");
     end
+
+    // The lines fill slice 0 in entry order and stay open. Three of them, in entries 16, 20
+    // and 22, then close beside a new line, which takes the next entry, so the new line has
+    // exactly three older ready lines, split one and two over two groups of four entries.
+    // Holding the bank of the oldest lets all four become ready before the slice drains.
+    phase("three open lines and a new one in a nearly full slice become ready together");
+
+    // A threshold of 0 leaves the floor of four free entries, so only the oldest few lines
+    // close while the slice is nearly full. One line ahead of them leaves the slice empty
+    // with its low entries next in line.
+    u_reg.write(REG_THRESHOLD, 32'd0);
+    u_driver.pair_percent = 0;
+    u_driver.push_store(new_line(0, 1), random_data(), '1);
+    wait_drained(200, "lead line");
+    first = stores.size();
+    for (int n = 0; n < ENTRIES - 2; n++) u_driver.push_store(new_line(0, 1), random_data(), 64'h1);
+    while (u_driver.queue.size() > 0) @(posedge clk);
+    wait_cycles(60);
+
+    // pick the open lines by the entries they were written to
+    chosen = {-1, -1, -1};
+    for (int id = first; id < stores.size(); id++) begin
+      if (stores[id].drained) continue;
+      foreach (chosen[i]) if (stores[id].entry == ((i == 0) ? 16 : 18 + 2 * i)) chosen[i] = id;
+    end
+    u_l1.mode[1] = READY_HOLD;
+    foreach (chosen[i]) begin
+      if (chosen[i] >= 0) u_driver.push_store(stores[chosen[i]].addr, random_data(), ~64'h1);
+    end
+    u_driver.push_store(new_line(0, 2), random_data(), '1);
+    while (u_driver.queue.size() > 0) @(posedge clk);
+    wait_cycles(20);
+    $display("  slice 0: lines closed in entries %0d, %0d and %0d, new line in entry %0d",
+             (chosen[0] < 0) ? -1 : stores[chosen[0]].entry, (chosen[1] < 0) ? -1 : stores[chosen[1]].entry,
+             (chosen[2] < 0) ? -1 : stores[chosen[2]].entry, stores[u_driver.last_transfer_id].entry);
+    u_l1.mode[1] = READY_ALWAYS;
+    wait_cycles(30);
+
+    // the slice offers its oldest ready line in every cycle
+    chosen.push_back(u_driver.last_transfer_id);
+    for (int i = 1; i < chosen.size(); i++) begin
+      if (chosen[i - 1] >= 0 && chosen[i] >= 0 && stores[chosen[i]].drain_cycle != stores[chosen[i - 1]].drain_cycle + 1) begin
+        fail($sformatf("slice 0: line %h reached the L1 in cycle %0d, the older line %h in cycle %0d", stores[chosen[i]].addr,
+                       stores[chosen[i]].drain_cycle, stores[chosen[i - 1]].addr, stores[chosen[i - 1]].drain_cycle));
+      end
+    end
+    flush("three old lines and a new one");
+    u_reg.write(REG_THRESHOLD, THRESHOLD_RESET);
 
     phase("back-to-back grants from one slice");
     for (int s = 0; s < SLICES; s++) begin
@@ -1706,6 +1755,84 @@ module stb_tb;
     u_reg.write(REG_TIMEOUT, TIMEOUT_RESET);
   endtask
 
+  // a reset while the master still holds the request of an acknowledged write
+  // The block repeats a write still held at the fifth register clock edge after the reset
+  // ends, so the written value survives a core reset. The master lets go 0 to 6 cycles
+  // after that edge, before and after the repeat completes, or waits for its acknowledge.
+  task automatic write_held_over_reset(input reset_kind_t kind, input string name);
+    logic [31:0] value;
+    logic [31:0] threshold;
+    logic [31:0] expected_threshold;
+    logic [31:0] data;
+    realtime     release_ns;
+    int          repeat_edge;
+    int          errors_before;
+    string       failed;
+    string       release_rule;
+    for (int wait_repeat = 1; wait_repeat >= 0; wait_repeat--) begin
+      if (wait_repeat) release_rule = "held until the repeat is acknowledged";
+      else release_rule = "lowered 0 to 6 cycles after the fifth edge";
+      phase($sformatf("%s reset while reg_req is held after a write is acknowledged, %s", name, release_rule));
+      failed = "";
+      for (int extra = 0; extra <= 6; extra++) begin
+        errors_before = errors;
+
+        // values that differ from the reset values and from every other pass
+        value = 32'h80 + 32'(8 * wait_repeat + extra);
+        threshold = 32'h20 + 32'(8 * wait_repeat + extra);
+        u_reg.write(REG_THRESHOLD, threshold);
+        expected_threshold = (kind == RESET_REGISTER) ? threshold : THRESHOLD_RESET;
+
+        // start the reset 0.6 ns after the acknowledge edge
+        // The master takes the release at the next edge, the fifth after the reset at the
+        // earliest, and lowers reg_req just after it.
+        fork
+          u_reg.write_held(REG_TIMEOUT, value, wait_repeat);
+          begin
+            @(posedge reg_ack);
+            #0.6;
+            case (kind)
+              RESET_CORE:     core_reset();
+              RESET_REGISTER: register_reset();
+              default:        both_reset();
+            endcase
+            release_ns = $realtime;
+            repeat (4 + extra) @(posedge reg_clk);
+            #0.1;
+            u_reg.release_request = 1'b1;
+          end
+        join
+
+        // The master samples reg_ack one edge after the block raises it. The bound is eight
+        // cycles from the first edge after the reset, plus the four allowed after a reset.
+        if (u_reg.repeat_ack_time > 0) begin
+          repeat_edge = $rtoi((u_reg.repeat_ack_time - release_ns) / reg_period_ns);
+          if (repeat_edge > 13) begin
+            fail($sformatf("%s hold %0d: repeated write acknowledged at the register clock edge %0d after the reset ended",
+                           name, extra, repeat_edge));
+          end
+        end else begin
+          repeat_edge = -1;
+        end
+        if (kind != RESET_REGISTER) wait_ready(60);
+
+        // the next accesses get their own data, and the write was made again
+        u_reg.read(REG_THRESHOLD, data);
+        if (data !== expected_threshold) begin
+          fail($sformatf("%s hold %0d: CLOSE_THRESHOLD read %h after the held write, expected %h", name, extra,
+                         data, expected_threshold));
+        end
+        u_reg.expect_value(REG_TIMEOUT, value, '1, $sformatf("%s hold %0d IDLE_TIMEOUT held over the reset", name, extra));
+        $display("  released %0d cycles after the fifth edge, repeat acknowledged %s", extra,
+                 (repeat_edge < 0) ? "never" : $sformatf("at edge %0d", repeat_edge));
+        if (errors != errors_before) failed = {failed, $sformatf(" %0d", extra)};
+      end
+      if (failed != "") $display("  releases that failed, in cycles after the fifth edge:%s", failed);
+    end
+    u_reg.write(REG_THRESHOLD, THRESHOLD_RESET);
+    u_reg.write(REG_TIMEOUT, TIMEOUT_RESET);
+  endtask
+
   // resets at random times in traffic
   task automatic reset_in_traffic(input reset_kind_t kind, input string name, input int count);
     phase($sformatf("%s reset in mid-traffic from a random state", name));
@@ -1801,6 +1928,7 @@ module stb_tb;
     reset_in_traffic(kind, name, 4);
     reset_sweep(kind, name);
     reset_in_hold(kind, name);
+    write_held_over_reset(kind, name);
     first_access_after(kind, name);
 
     phase("traffic after the resets");

@@ -84,15 +84,20 @@ module stb_checks
     end
   end
 
-  // The request and the acknowledge change just after register clock edges, so
-  // they are sampled half a cycle later, where neither can race an edge. In a
-  // netlist whose flops hang on a copy of reg_clk, the master's change at an
-  // edge was otherwise seen at that same edge.
-  logic req_sampled = 1'b0;
-  logic ack_sampled = 1'b0;
-  always @(negedge reg_clk) begin
-    req_sampled = reg_req;
-    ack_sampled = reg_ack;
+  // Sample reg_req and reg_ack three quarters of a period after each rising edge (3 ns at
+  // 250 MHz), after the master's 2 ns input window and clear of the next edge.
+  logic    req_sampled = 1'b0;
+  logic    ack_sampled = 1'b0;
+  realtime reg_period = 0.0;
+  realtime reg_rise = -1.0;
+  always @(posedge reg_clk) begin
+    if (reg_rise >= 0.0) reg_period = $realtime - reg_rise;
+    reg_rise = $realtime;
+    if (reg_period > 0.0) begin
+      #(0.75 * reg_period);
+      req_sampled = reg_req;
+      ack_sampled = reg_ack;
+    end
   end
 
   // register side, judged at every register clock edge
@@ -113,7 +118,8 @@ module stb_checks
     if (reg_edges_since_reset > 4) begin
       if ($isunknown(ack_sampled)) fail("reg_ack is unknown");
       if (ack_sampled === 1'b1 && !ack_before && req_sampled !== 1'b1 && !req_before) fail("reg_ack rose with no request");
-      if (ack_sampled === 1'b0 && ack_before && req_sampled === 1'b1) fail("reg_ack fell while reg_req was still high");
+      if (ack_sampled === 1'b0 && ack_before && req_sampled === 1'b1 && req_before) fail("reg_ack fell while reg_req was still high");
+      if (req_sampled === 1'b1 && !req_before && ack_before) fail("reg_req rose again before reg_ack was seen low");
     end
 
     // acknowledge within its bound of the request edge, or of the end of a reset

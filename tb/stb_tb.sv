@@ -568,40 +568,140 @@ module stb_tb;
     end
   endtask
 
-  task automatic test_workload();
+  // longest run of cycles in which a spread stream gives one slice a new line
+  localparam int SPREAD_RUN = 9;
+
+  // A pair in every cycle, each store to a new line. One slice takes a line in every pair
+  // for a burst, its partner rotating over the other slices, then the burst moves on.
+  task automatic feed_bursts(input int cycles, input int burst_length);
+    int burst_slice;
+    int position;
+    int offset;
+    int port;
+    int slices[2];
+    int banks[2];
+    int bank_mode;
+    int bank_pairs;
+    int kept_bank;
+    burst_slice = 0;
+    position = 0;
+    bank_pairs = 0;
+    repeat (cycles) begin
+      while (u_driver.queue.size() < 24) begin
+
+        // pick random banks, one bank a pair, or one bank for three pairs
+        if (bank_pairs == 0) begin
+          bank_mode = $urandom_range(0, 2);
+          kept_bank = random_bank();
+          bank_pairs = 3;
+        end
+        bank_pairs--;
+        case (bank_mode)
+          0: banks = '{random_bank(), random_bank()};
+          1: begin
+            banks[0] = random_bank();
+            banks[1] = banks[0];
+          end
+          default: banks = '{kept_bank, kept_bank};
+        endcase
+
+        // Keep the next burst slice out of the last pair of a burst, because it would
+        // otherwise take a new line in one cycle more than the burst.
+        offset = 1 + position % 3;
+        if (position == burst_length - 1 && offset == 1) offset = 2;
+        port = $urandom_range(0, 1);
+        slices[port] = burst_slice;
+        slices[1 - port] = (burst_slice + offset) % SLICES;
+        for (int i = 0; i < 2; i++) u_driver.push_store(new_line(slices[i], banks[i]), random_data(), partial_mask());
+
+        position++;
+        if (position == burst_length) begin
+          position = 0;
+          burst_slice = (burst_slice + 1) % SLICES;
+        end
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // rate and ready-low cycles of a stream after its warm-up
+  task automatic measure_stream(input string name, input int cycles, input bit judge);
     longint start_stores;
     longint start_cycle;
     real    rate;
     int     low_cycles;
+    string  note;
+    wait_cycles(300);
+    start_stores = u_driver.store_transfers;
+    start_cycle = cycle;
+    low_cycles = 0;
+    repeat (cycles) begin
+      @(posedge clk);
+      if (retire0_ready !== 1'b1) low_cycles++;
+    end
+    rate = real'(u_driver.store_transfers - start_stores) / real'(cycle - start_cycle);
+    note = "";
+    if (!judge) note = " (measurement, not judged)";
+    $display("  %s: %0.3f stores per cycle over %0d cycles, retire ready low in %0d of them%s", name, rate,
+             cycle - start_cycle, low_cycles, note);
+    if (judge && (rate < 2.0 || low_cycles > 0)) begin
+      fail($sformatf("%s of new partial lines: %0.3f stores per cycle with the retire ready low in %0d cycles, expected 2.000 and none",
+                     name, rate, low_cycles));
+    end
+  endtask
+
+  task automatic test_workload();
+    longint start_stores;
+    longint start_cycle;
+    real    rate;
+    int     burst_length;
+    int     threshold;
+    bit     threshold_set;
+    bit     judge_spread;
+    bit     judge_burst;
+
+    // A longer burst or a lower threshold than the documented ones is only measured.
+    if (!$value$plusargs("burst_length=%d", burst_length)) burst_length = SPREAD_RUN;
+    threshold_set = $value$plusargs("close_threshold=%d", threshold);
+    if (!threshold_set) threshold = THRESHOLD_RESET;
+    if (burst_length < 1 || threshold < 0 || threshold > THRESHOLD_FIELDS) begin
+      fail($sformatf("burst length %0d or close threshold %0d out of range", burst_length, threshold));
+      return;
+    end
+    judge_spread = threshold >= THRESHOLD_RESET;
+    judge_burst = (judge_spread && burst_length <= SPREAD_RUN) || $test$plusargs("judge_burst");
+
     power_on();
     learn_arrays();
     clear_counters();
 
+    // set the threshold of a measurement
+    if (threshold_set) begin
+      phase($sformatf("CLOSE_THRESHOLD set to %0d for the streams", threshold));
+      u_reg.write(REG_THRESHOLD, 32'(threshold));
+      u_reg.expect_value(REG_THRESHOLD, 32'(threshold), THRESHOLD_FIELDS, "CLOSE_THRESHOLD");
+    end
+
     // Partial lines close only by the threshold or the idle timeout, which run here at
     // their reset values, so this stream shows whether the reset threshold keeps up.
-    phase("spread stream of new partial lines, two stores per cycle at the reset configuration");
+    phase($sformatf("spread stream of new partial lines, two stores per cycle at threshold %0d", threshold));
     u_driver.pair_percent = 100;
     fork
       feed_spread(4300);
-      begin
-        wait_cycles(300);
-        start_stores = u_driver.store_transfers;
-        start_cycle = cycle;
-        low_cycles = 0;
-        repeat (4000) begin
-          @(posedge clk);
-          if (retire0_ready !== 1'b1) low_cycles++;
-        end
-        rate = real'(u_driver.store_transfers - start_stores) / real'(cycle - start_cycle);
-        $display("  spread stream: %0.3f stores per cycle over %0d cycles, retire ready low in %0d of them", rate,
-                 cycle - start_cycle, low_cycles);
-        if (rate < 2.0 || low_cycles > 0) begin
-          fail($sformatf("spread stream of new partial lines: %0.3f stores per cycle with the retire ready low in %0d cycles, expected 2.000 and none",
-                         rate, low_cycles));
-        end
-      end
+      measure_stream("spread stream", 4000, judge_spread);
     join
     wait_drained(2000, "spread stream");
+
+    phase($sformatf("bursts of %0d new partial lines to each slice in turn, two stores per cycle at threshold %0d",
+                    burst_length, threshold));
+    fork
+      feed_bursts(3400, burst_length);
+      measure_stream("burst stream", 3000, judge_burst);
+    join
+    wait_drained(2000, "burst stream");
+
+    // return to the reset threshold
+    if (threshold_set) u_reg.write(REG_THRESHOLD, THRESHOLD_RESET);
 
     phase("sustained workload, two stores per cycle over the slices");
     u_driver.pair_percent = 100;

@@ -20,8 +20,66 @@ set, the testbench's spread stream of new partial lines (four random streams a v
 4,000 cycles each, after 300 cycles) gave 1.79 to 1.80 stores per cycle at a threshold
 of 8, with about 400 cycles of ready low, and 2.000 at every value measured from 12 to
 32.
-At 16 the eight streams of the workload give 2.000 with no ready-low cycle. Values of
-9 to 11 were not measured, and the stream does not tell 12 to 15 from 16.
+At 16 the eight streams of the workload give 2.000 with no ready-low cycle.
+
+On 2026-12-26 the same stream was measured at 8 to 16 in a copy of the design whose
+reset value was set from the command line (four seeds each, stores per cycle and
+ready-low cycles in 4,000 cycles): 8 gave 1.790 to 1.800 (401 to 419 low), 9 gave
+1.901 to 1.923 (155 to 198), 10 gave 1.976 to 1.983 (34 to 48), 11 gave 1.996 to
+1.998 (3 to 9), and 12 to 16 gave 2.000 with none. At 12 the fewest credits that any
+slice held fell to R = 4, at 16 to 7 or 8. This stream cannot tell 12 to 15 from 16.
+
+Runs of new lines to one slice
+==============================
+
+A stream in which one slice gets a new partial line in every cycle for K cycles, its
+partner store rotating over the other three slices and the burst then moving to the
+next slice, gives every slice a quarter of the lines and still loses the ready at the
+reset value once K is long. The workload now runs it at K = 9, the bound of a spread
+stream in the *Sabalpalm-STB Interface*, and requires 2.000 with no ready-low cycle.
+Its plusargs ``+burst_length=K`` and ``+close_threshold=T`` measure other cases
+without judging them. Measured with the testbench of this change, seeds 1 to 4, stores
+per cycle over 3,000 cycles after 300 (ready-low cycles in parentheses):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - K
+     - T = 12
+     - T = 14
+     - T = 16
+     - T = 20
+     - T = 24
+   * - 9
+     - 1.999 to 2.000 (0 to 1)
+     - 2.000 (0)
+     - 2.000 (0)
+     - 2.000 (0)
+     - 2.000 (0)
+   * - 16
+     - 1.940 to 1.953 (71 to 90)
+     - 1.994 to 1.999 (1 to 9)
+     - 2.000 (0)
+     - 2.000 (0)
+     - 2.000 (0)
+   * - 32
+     - 1.836 to 1.885 (173 to 246)
+     - 1.929 to 1.941 (88 to 107)
+     - 1.962 to 1.982 (27 to 57)
+     - 1.995 to 1.999 (2 to 8)
+     - 2.000 (0)
+   * - 64
+     - 1.805 to 1.834 (249 to 292)
+     - 1.845 to 1.887 (168 to 233)
+     - 1.875 to 1.927 (109 to 187)
+     - 1.934 to 1.963 (54 to 99)
+     - 1.972 to 1.981 (28 to 42)
+
+A measurement in a copy, whose stream kept one bank for three pairs throughout, lost
+the ready at K = 16 and T = 16 in one of four seeds (3 cycles), which the committed
+stream, redrawing its bank pattern every three pairs, does not reach. The K = 9 check
+is not tight to 16: 14 also holds it, and 12 loses one cycle on two of four seeds.
 
 Run 44
 ======

@@ -597,12 +597,18 @@ module stb_tb;
         end
         bank_pairs--;
         case (bank_mode)
-          0: banks = '{random_bank(), random_bank()};
+          0: begin
+            banks[0] = random_bank();
+            banks[1] = random_bank();
+          end
           1: begin
             banks[0] = random_bank();
             banks[1] = banks[0];
           end
-          default: banks = '{kept_bank, kept_bank};
+          default: begin
+            banks[0] = kept_bank;
+            banks[1] = kept_bank;
+          end
         endcase
 
         // Keep the next burst slice out of the last pair of a burst, because it would
@@ -669,9 +675,7 @@ module stb_tb;
       return;
     end
     judge_spread = threshold >= THRESHOLD_RESET;
-    // The burst stream at the reset threshold lost the ready in one cycle of 3,000 on one
-    // random sequence, a listed miss, so it is measured and judged only on request.
-    judge_burst = $test$plusargs("judge_burst");
+    judge_burst = (judge_spread && burst_length <= SPREAD_RUN) || $test$plusargs("judge_burst");
 
     power_on();
     learn_arrays();

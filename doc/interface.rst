@@ -333,7 +333,7 @@ is in the ``clk`` domain and takes its reset value on ``rst_n``.
      - [5:0] free-entry threshold. The slices use the larger of this value
        and 4. Values of 16 and above keep two stores per cycle on a spread
        stream of partial lines. Longer runs of new partial lines to one
-       slice need a larger value. On the testbench's stream, 24 kept
+       slice need a larger value. On the testbench's stream, 20 kept
        runs of 32 cycles at two stores per cycle.
    * - 0x0C
      - IDLE_TIMEOUT

@@ -35,11 +35,13 @@ Runs of new lines to one slice
 A stream in which one slice gets a new partial line in every cycle for K cycles, its
 partner store rotating over the other three slices and the burst then moving to the
 next slice, gives every slice a quarter of the lines and still loses the ready at the
-reset value once K is long. The workload now runs it at K = 9, the bound of a spread
-stream in the *Sabalpalm-STB Interface*, and requires 2.000 with no ready-low cycle.
-Its plusargs ``+burst_length=K`` and ``+close_threshold=T`` measure other cases
-without judging them. Measured with the testbench of this change, seeds 1 to 4, stores
-per cycle over 3,000 cycles after 300 (ready-low cycles in parentheses):
+reset value once K is long. Its bank pattern is redrawn every three pairs: random
+banks, both stores of a pair to one bank, or one bank for three pairs. The workload
+runs it at K = 9, the bound of a spread stream in the *Sabalpalm-STB Interface*, and
+requires 2.000 with no ready-low cycle; ``+burst_length=K`` and ``+close_threshold=T``
+measure other cases without judging them. Measured with the testbench of commit
+``59f8fe7`` (the sign-off's bench build), seeds 1 to 4, stores per cycle over 3,000
+cycles after 300 (ready-low cycles in parentheses):
 
 .. list-table::
    :header-rows: 1
@@ -58,28 +60,32 @@ per cycle over 3,000 cycles after 300 (ready-low cycles in parentheses):
      - 2.000 (0)
      - 2.000 (0)
    * - 16
-     - 1.940 to 1.953 (71 to 90)
-     - 1.994 to 1.999 (1 to 9)
+     - 1.949 to 1.957 (64 to 76)
+     - 1.999 to 2.000 (0 to 2)
      - 2.000 (0)
      - 2.000 (0)
      - 2.000 (0)
    * - 32
-     - 1.836 to 1.885 (173 to 246)
-     - 1.929 to 1.941 (88 to 107)
-     - 1.962 to 1.982 (27 to 57)
-     - 1.995 to 1.999 (2 to 8)
+     - 1.881 to 1.904 (144 to 178)
+     - 1.957 to 1.971 (43 to 64)
+     - 1.989 to 1.995 (7 to 17)
+     - 2.000 (0)
      - 2.000 (0)
    * - 64
-     - 1.805 to 1.834 (249 to 292)
-     - 1.845 to 1.887 (168 to 233)
-     - 1.875 to 1.927 (109 to 187)
-     - 1.934 to 1.963 (54 to 99)
-     - 1.972 to 1.981 (28 to 42)
+     - 1.856 to 1.875 (187 to 216)
+     - 1.892 to 1.912 (132 to 162)
+     - 1.935 to 1.959 (62 to 98)
+     - 1.981 to 1.993 (10 to 29)
+     - 1.993 to 1.999 (1 to 10)
 
-A measurement in a copy, whose stream kept one bank for three pairs throughout, lost
-the ready at K = 16 and T = 16 in one of four seeds (3 cycles), which the committed
-stream, redrawing its bank pattern every three pairs, does not reach. The K = 9 check
-is not tight to 16: 14 also holds it, and 12 loses one cycle on two of four seeds.
+The stream of commits ``2a66c89`` to ``22ff012`` set a pair's two random banks with an
+array literal of two function calls, which the simulator compiled so that the second
+store always went to bank 0. In the sign-off's coverage build that load lost the ready
+in one cycle of 3,000 at K = 9 and the reset value, so commit ``22ff012`` judged the
+stream only on request; with the banks drawn one by one (commit ``59f8fe7``) it passes
+in both builds and is judged again. Figures measured with the faulty stream are not
+kept. The K = 9 check is not tight to 16: 14 also holds it, and 12 loses one cycle on
+one of four seeds.
 
 Run 44
 ======

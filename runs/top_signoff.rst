@@ -823,3 +823,80 @@ run as one job on commit ``691afd3``: its parts were run one by one in that chec
 handoff-views`` wrote the 15 hand-off views of run 46 from that build (01:06 to 01:15),
 running no stage again. No second whole run compared the recorded figures, and drc drew
 only its default 284 windows on run 46.
+
+Run 46, checked again
+=====================
+
+``make signoff`` ran as one job on commit ``a6081f0`` (documents only since run 46's
+commit ``691afd3``), in a checkout whose build held run 46, from 05:54 to 10:28 on
+2026-12-26 at four cores a run. Every stage was found unchanged and skipped, and the
+job ended with ``signoff: every level signed off, every own check passed``::
+
+   SIGNOFF PASS stb_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
+   levels, goals, faults
+   SIGNOFF PASS stb_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   figures: ... power_mw=164.92 period_ns=0.833 setup_slack_ns=0.008536
+   hold_slack_ns=0.002855 ...
+   flat timing: PASS
+
+Both whole runs repeated the recorded figures (``record`` 17 of 17 items at the slice,
+18 of 18 at the top). Their mutants checks ran on the testbench of that commit and
+noted the survivors listed above. drc passed on its default draw (284 of 1,419
+windows, 0 violations, 336,378 markers in the rules that stock blocks break too), and
+a second draw with ``--seed 2`` passed on another 284 windows (0 violations, 10,203 s
+at three cores).
+
+Later testbench commits (``6342e82`` to ``59f8fe7``) add a write held across each
+reset, a phase of the conflict run in which four lines of a nearly full slice become
+ready together, and the workload's burst stream. The default draw of the top's mutants
+check then caught 29 of 30 (mutant 28, the age matrix's ``older_ready`` term at rank
+30 of slice 0, now falls to the conflict run). Mutant 22 (slice 3's drain spine valid
+stuck at 1) survives: the bank select of slice 3 is high only four cycles after a
+grant whose drain valid the spine register then holds, so the mutant changes no
+output. That rests on reasoning and on a count in the bench (8,180 selects of slice 3
+over the twelve runs, none with the spine valid low); the check's proof did not
+decide it. A second draw (``--seed 2``) on commit ``6342e82`` left four survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Mutant
+     - Change
+   * - 26
+     - ``stb_slice_age_matrix.sv:55``, ``left[0] | right[0]`` stuck at 0 at rank 5 of
+       slice 0
+   * - 28
+     - ``stb_slice_age_matrix.sv:56``, ``left[0] & right[1]`` stuck at 0 at rank 15 of
+       slice 3
+   * - 90
+     - ``stb_epoch_tracker.sv:69``, ``free_after_fence`` stuck at 0
+   * - 103
+     - ``stb_slice_entry_control.sv:121``, the reset of slice 1's idle tick counter
+       left out
+
+They need better tests; none was committed in time. The slice's own mutants check
+(default draw) passes with four survivors, unchanged by these commits and not listed
+before:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Mutant
+     - Change
+   * - 15
+     - ``stb_slice_entry_control.sv:211``, ``free_valid`` stuck at 1 in the free
+       decode
+   * - 24
+     - ``stb_slice_age_matrix.sv:38``, the cleared value of ``b_older`` inverted at row
+       24, column 8
+   * - 98
+     - ``stb_slice_entry_control.sv:187``, bit 1 of the cleared ``idle_ticks`` inverted
+   * - 100
+     - ``stb_slice_entry_control.sv:185``, bit 0 of the cleared ``idle_ticks`` inverted
+
+They need better tests too. The gate-level runs of the testbench (gatesim) passed at
+both levels on commit ``637d90e`` with run 46's netlists (24 of 24 items at the top);
+the later testbench commits change only the workload's burst stream and were not run
+at gate level.

@@ -8,17 +8,17 @@ The picture shows the routed and repaired top (run 46) with the four slice abstr
 
 ## Status
 
-Both levels are routed at 833 ps and streamed to GDS. The RTL was frozen at commit `581cfcc` and changed once since, at commit `5816949`, which adds the register bridge's flag for a request that falls during a repeated access and sets `CLOSE_THRESHOLD`'s reset value to 16 (see the specification's RTL freeze section). The slice, with its port budgets rebudgeted once from flat timing, passes its whole sign-off. The top of record is run 46, built from commit `691afd3` and clocked as the specification's Clocking section gives: the tree builder builds the top's own register tree, a trunk up the spine with one tap a slice pair and equal branches reaches the four slice clock pins within 3.3 ps, and the balance on the routed top adds a delay stage while hold out of the slices is negative at FF (one stage in run 46). Run 46 routes with no router violation, its flow report reads +2.8 ps setup and +5.2 ps hold in both the functional and the shift constraints, and flat timing meets in every mode and corner. CI judges the repaired top's functional and shift slack, and checks every M7 shape of the routed top against the 2,222 reserved tracks. The slice's whole sign-off with `--record` gives SIGNOFF PASS (26 checks), and the top's whole run of run 46 with `--record` gives SIGNOFF PASS (28 checks, gatesim, electrical, ir, lvs and drc included; `lock` not applicable in that folder, LOCK PASS in the checkout). No second run compared those figures, `make signoff` was not run as one job (its parts were run one by one), and drc drew its default 284 of the top's 1,419 windows on run 46; windows that no draw held were not checked. Mutants pass with two survivors that no test kills yet (see the run record *Top sign-off runs*, section *Run 46*). `signoff/pending` is empty. The repair after routing still takes back rounds whose edits do not route, and its outcome varies between close layouts; the cause is not found.
+Both levels are routed at 833 ps and streamed to GDS. The RTL was frozen at commit `581cfcc` and changed once since, at commit `5816949`, which adds the register bridge's flag for a request that falls during a repeated access and sets `CLOSE_THRESHOLD`'s reset value to 16 (see the specification's RTL freeze section). The slice, with its port budgets rebudgeted once from flat timing, passes its whole sign-off. The top of record is run 46, built from commit `691afd3` and clocked as the specification's Clocking section gives: the tree builder builds the top's own register tree, a trunk up the spine with one tap a slice pair and equal branches reaches the four slice clock pins within 3.3 ps, and the balance on the routed top adds a delay stage while hold out of the slices is negative at FF (one stage in run 46). Run 46 routes with no router violation, its flow report reads +2.8 ps setup and +5.2 ps hold in both the functional and the shift constraints, and flat timing meets in every mode and corner. CI judges the repaired top's functional and shift slack, and checks every M7 shape of the routed top against the 2,222 reserved tracks. The slice's whole sign-off with `--record` gives SIGNOFF PASS (26 checks), and the top's whole run of run 46 with `--record` gives SIGNOFF PASS (28 checks, gatesim, electrical, ir, lvs and drc included; `lock` not applicable in that folder, LOCK PASS in the checkout). `make signoff` ran as one job on commit `a6081f0` (run 46) and passed every part, and both whole runs repeated the recorded figures. drc passed on its default draw of 284 of the top's 1,419 windows and on a second draw (`--seed 2`) of 284 more; windows that no draw held were not checked. The mutants check of the top catches 29 of the 30 mutants of its default draw. The survivor, slice 3's drain spine valid stuck at 1, changes no output by reasoning, which the check's proof did not decide; a second draw (`--seed 2`) left four more, and the slice's own mutants check passes with four survivors in the entry control and the age matrix (see the run record *Top sign-off runs*, section *Run 46, checked again*). `signoff/pending` is empty. The repair after routing still takes back rounds whose edits do not route, and its outcome varies between close layouts; the cause is not found.
 
 | area | state |
 |---|---|
 | specification, interface, review table | written (`doc/`) |
 | protocol models | both pass; each review fault gives a counterexample (`make model-faults`) |
 | RTL | frozen at `581cfcc`, changed once since at `5816949` (register bridge, threshold reset value), ENTRIES = 32, with the spine register on the drain buses |
-| testbench | twelve runs, all passing; each reset run includes a reset in the hold phase of an acknowledged read, and the workload a spread stream of new partial lines; coverage and mutants pass at both levels and run in CI |
+| testbench | twelve runs, all passing; each reset run includes a reset in the hold phase of an acknowledged read and a write held across the reset, the conflict run four lines ready together in a nearly full slice, and the workload a spread stream of new partial lines and a stream of nine-cycle runs of new lines to each slice in turn; coverage and mutants pass at both levels and run in CI |
 | slice layout | routed and streamed to GDS with 0 router violations |
 | top layout | clock trunk to the slices, routed with 0 router violations, repaired after routing (timing, then slew, with the flow's cell list), M7 strap ends carried past their vias, streamed to GDS (run 46, from commit `691afd3`) |
-| sign-off | slice: SIGNOFF PASS (26 checks, `--record`); top: SIGNOFF PASS (28 checks, `--record`, run 46), drc passing on its default draw of 284 windows; `make signoff` last run as one job on run 37 (commit `ffb402a`), where every part passed |
+| sign-off | slice: SIGNOFF PASS (26 checks, `--record`); top: SIGNOFF PASS (28 checks, `--record`, run 46), drc passing on its default draw of 284 windows; `make signoff` last run as one job on commit `a6081f0` (run 46), where every part passed; drc also on a second draw (`--seed 2`) |
 
 ## Targets and measured results
 

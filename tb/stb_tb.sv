@@ -815,6 +815,8 @@ module stb_tb;
     random_traffic(500, 8, 2, 10);
     wait_drained(4000, "bounded banks");
     all_banks(READY_ALWAYS);
+
+    drain_order_rounds(60);
   endtask
 
   // ------------------------------------------------------------------
@@ -886,6 +888,316 @@ module stb_tb;
     all_banks(READY_ALWAYS);
     flush("random merges");
     check_counters("merge");
+  endtask
+
+  // ------------------------------------------------------------------
+  // drain order of scattered ready lines
+
+  typedef struct {
+    int    seq;
+    int    entry;
+    addr_t addr;
+  } held_line_t;
+
+  // lines a slice holds open in these rounds, one past the close floor
+  localparam int HELD_LINES = ENTRIES - CREDIT_RESERVE + 1;
+  localparam int MOST_READY = 20;
+  localparam int BLOCK_TRIES = 60;
+
+  // rank count terms met so far, keyed by slice, entry, tree node and term
+  bit rank_terms_met[int];
+  int rank_terms_seen[SLICES];
+
+  // The slice counts each entry's older ready lines up to three, in a balanced tree over
+  // groups of entries. A term of a group's count is only seen when it alone sets its bit,
+  // so a set of older ready entries is scored by the terms it leaves in that position.
+  function automatic int rank_terms(int slice, int entry, int older[$], bit mark);
+    int count[];
+    bit term[9];
+    int first_term[3] = '{0, 2, 5};
+    int last_term[3] = '{1, 4, 8};
+    int left;
+    int right;
+    int set;
+    int only;
+    int found;
+    int key;
+    found = 0;
+    count = new[2 * ENTRIES - 1];
+    foreach (older[i]) count[count.size() / 2 + older[i]] = 1;
+    for (int node = count.size() / 2 - 1; node >= 0; node--) begin
+      left = count[2 * node + 1];
+      right = count[2 * node + 2];
+      count[node] = (left + right > 3) ? 3 : left + right;
+      term = '{left >= 1, right >= 1, left >= 2, right >= 2, left >= 1 && right >= 1,
+               left >= 3, right >= 3, left >= 2 && right >= 1, left >= 1 && right >= 2};
+      for (int b = 0; b < 3; b++) begin
+        set = 0;
+        only = 0;
+        for (int t = first_term[b]; t <= last_term[b]; t++) begin
+          if (term[t]) begin
+            set++;
+            only = t;
+          end
+        end
+        key = ((slice * ENTRIES + entry) * (ENTRIES - 1) + node) * 9 + only;
+        if (set == 1 && !rank_terms_met.exists(key)) begin
+          found++;
+          if (mark) begin
+            rank_terms_met[key] = 1'b1;
+            rank_terms_seen[slice]++;
+          end
+        end
+      end
+    end
+    return found;
+  endfunction
+
+  // score the up to three older lines that each line of a drain sees in turn
+  function automatic int drain_windows(int slice, held_line_t lines[$], int last, bit mark);
+    int older[$];
+    int found;
+    found = 0;
+    for (int depth = 1; depth <= 3 && depth <= last; depth++) begin
+      older = {};
+      for (int k = last - depth; k < last; k++) older.push_back(lines[k].entry);
+      found += rank_terms(slice, lines[last].entry, older, mark);
+    end
+    return found;
+  endfunction
+
+  // open lines of a slice, oldest first, with the entries their stores were written to
+  function automatic void held_lines(int slice, output held_line_t lines[$]);
+    addr_t      addr;
+    held_line_t line;
+    int         id;
+    lines.delete();
+    if (line_stores.first(addr)) begin
+      do begin
+        id = line_stores[addr][0];
+        if (slice_of(addr) == slice && line_stores[addr].size() == 1 && stores[id].entry >= 0
+            && !stores[id].optional) begin
+          line.seq = stores[id].seq;
+          line.entry = stores[id].entry;
+          line.addr = addr;
+          lines.push_back(line);
+        end
+      end while (line_stores.next(addr));
+    end
+    lines.sort() with (item.seq);
+  endfunction
+
+  // first and last entry under a node of the rank count tree
+  function automatic void node_span(int node, output int low, output int high);
+    low = node;
+    high = node;
+    while (low < ENTRIES - 1) begin
+      low = 2 * low + 1;
+      high = 2 * high + 2;
+    end
+    low -= ENTRIES - 1;
+    high -= ENTRIES - 1;
+  endfunction
+
+  // Older lines for a block, either a random few or, for one term not met before of one
+  // node of the ranked line's count, the number it needs from each half of the node.
+  function automatic void pick_older(int slice, held_line_t lines[$], int start, int last, output int picks[$]);
+    int need_left[9] = '{1, 0, 2, 0, 1, 3, 0, 2, 1};
+    int need_right[9] = '{0, 1, 0, 2, 1, 0, 3, 1, 2};
+    int free_lines[];
+    int left[$];
+    int right[$];
+    int targets[$];
+    int node;
+    int term;
+    int low;
+    int high;
+    int middle;
+    int depth;
+    picks = {};
+    if ($urandom_range(0, 99) < 30) begin
+      depth = $urandom_range(1, (last - start < 3) ? last - start : 3);
+      for (int k = start; k < last; k++) picks.push_back(k);
+      picks.shuffle();
+      picks = picks[0:depth - 1];
+      picks.sort();
+      return;
+    end
+
+    // count the candidate lines under every node, then list the terms they can reach
+    free_lines = new[2 * ENTRIES - 1];
+    for (int k = start; k < last; k++) free_lines[free_lines.size() / 2 + lines[k].entry]++;
+    for (int n = free_lines.size() / 2 - 1; n >= 0; n--) free_lines[n] = free_lines[2 * n + 1] + free_lines[2 * n + 2];
+    for (int n = 0; n < free_lines.size() / 2; n++) begin
+      for (int t = 0; t < 9; t++) begin
+        if (free_lines[2 * n + 1] >= need_left[t] && free_lines[2 * n + 2] >= need_right[t]
+            && !(n >= ENTRIES / 2 - 1 && (need_left[t] > 1 || need_right[t] > 1))
+            && !rank_terms_met.exists(((slice * ENTRIES + lines[last].entry) * (ENTRIES - 1) + n) * 9 + t)) begin
+          targets.push_back(9 * n + t);
+        end
+      end
+    end
+    if (targets.size() == 0) return;
+    targets.shuffle();
+    node = targets[0] / 9;
+    term = targets[0] % 9;
+    node_span(node, low, high);
+    middle = (low + high + 1) / 2;
+    for (int k = start; k < last; k++) begin
+      if (lines[k].entry >= low && lines[k].entry < middle) left.push_back(k);
+      else if (lines[k].entry >= middle && lines[k].entry <= high) right.push_back(k);
+    end
+    left.shuffle();
+    right.shuffle();
+    for (int k = 0; k < need_left[term]; k++) picks.push_back(left[k]);
+    for (int k = 0; k < need_right[term]; k++) picks.push_back(right[k]);
+    picks.sort();
+  endfunction
+
+  // Build the ready set from blocks in age order, each some older lines and then the
+  // line they rank, so that the older lines are exactly what that line sees ahead of it
+  // once the lines before the block have drained. Each block is the best of a number of
+  // random tries at rank terms not met before, and a short block wins a tie.
+  function automatic void choose_ready(int slice, held_line_t lines[$], output held_line_t chosen[$]);
+    int older[$];
+    int best[$];
+    int picks[$];
+    int start;
+    int last;
+    int score;
+    int best_score;
+    chosen.delete();
+    start = 0;
+    while (start + 1 < lines.size() && chosen.size() + 4 <= MOST_READY) begin
+      best_score = 0;
+      for (int tries = 0; tries < BLOCK_TRIES && start + 1 < lines.size(); tries++) begin
+        last = $urandom_range(start + 1, lines.size() - 1);
+        pick_older(slice, lines, start, last, picks);
+        if (picks.size() == 0) continue;
+        older = {};
+        foreach (picks[k]) older.push_back(lines[picks[k]].entry);
+        score = ENTRIES * rank_terms(slice, lines[last].entry, older, 1'b0) - (last - start);
+        if (score > best_score) begin
+          best_score = score;
+          best = picks;
+          best.push_back(last);
+        end
+      end
+      if (best_score <= 0) break;
+      foreach (best[k]) chosen.push_back(lines[best[k]]);
+      start = best[best.size() - 1] + 1;
+    end
+  endfunction
+
+  task automatic drain_order_rounds(input int rounds);
+    held_line_t lines[SLICES][$];
+    held_line_t chosen[SLICES][$];
+    held_line_t closing[SLICES][$];
+    int         need[SLICES];
+    int         place;
+    int         first;
+    int         quiet;
+    int         total;
+    int         most;
+    longint     last_cycle;
+    bit         wrong;
+
+    // Each slice fills to one line past the floor of four free entries, so the threshold
+    // closes its oldest lines, which drain and free entries all over the slice. Each slice
+    // drains to two banks of its own, so that no other slice takes its grants.
+    phase($sformatf("%0d rounds of scattered open lines closed together and drained in age order", rounds));
+    rank_terms_met.delete();
+    foreach (rank_terms_seen[s]) rank_terms_seen[s] = 0;
+    u_reg.write(REG_THRESHOLD, 32'd0);
+    u_driver.pair_percent = 100;
+    all_banks(READY_ALWAYS);
+    for (int round = 0; round < rounds; round++) begin
+
+      // top up every slice
+      most = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        held_lines(s, lines[s]);
+        need[s] = HELD_LINES - lines[s].size();
+        if (need[s] > most) most = need[s];
+      end
+      for (int n = 0; n < most; n++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          if (n < need[s]) u_driver.push_store(new_line(s, 2 * s + $urandom_range(0, 1)), random_data(),
+                                               mask_t'(64'h1) << $urandom_range(0, 62));
+        end
+      end
+      while (u_driver.queue.size() > 0) @(posedge clk);
+
+      // wait until the lines closed by the threshold have drained
+      quiet = 0;
+      for (int waited = 0; waited < 300 && quiet < 20; waited++) begin
+        first = u_l1.arrivals.size();
+        @(posedge clk);
+        quiet = (u_l1.arrivals.size() == first) ? quiet + 1 : 0;
+      end
+
+      // close the chosen lines in random order with every bank held
+      all_banks(READY_HOLD);
+      total = 0;
+      most = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        held_lines(s, lines[s]);
+        choose_ready(s, lines[s], chosen[s]);
+        closing[s] = chosen[s];
+        closing[s].shuffle();
+        total += chosen[s].size();
+        if (chosen[s].size() > most) most = chosen[s].size();
+      end
+      for (int n = 0; n < most; n++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          if (n < closing[s].size()) u_driver.push_store(closing[s][n].addr, random_data(), '1);
+        end
+      end
+      while (u_driver.queue.size() > 0) @(posedge clk);
+      wait_cycles(12);
+
+      // release the banks and wait for every closed line
+      first = u_l1.arrivals.size();
+      all_banks(READY_ALWAYS);
+      for (int waited = 0; waited < 200 && arrivals_since(first, -1) < total; waited++) @(posedge clk);
+      wait_cycles(8);
+
+      // each slice drains its ready lines oldest first, one in every cycle
+      for (int s = 0; s < SLICES; s++) begin
+        place = 0;
+        wrong = 1'b0;
+        last_cycle = 0;
+        for (int i = first; i < u_l1.arrivals.size() && !wrong; i++) begin
+          if (u_l1.arrivals[i].slice != s) continue;
+          if (place >= chosen[s].size()) begin
+            fail($sformatf("slice %0d: line %h reached the L1 after the %0d ready lines", s, u_l1.arrivals[i].addr,
+                           chosen[s].size()));
+            wrong = 1'b1;
+          end else if (u_l1.arrivals[i].addr != chosen[s][place].addr) begin
+            fail($sformatf("slice %0d: line %h reached the L1 as ready line %0d of %0d, where the age order puts line %h (entry %0d)",
+                           s, u_l1.arrivals[i].addr, place + 1, chosen[s].size(), chosen[s][place].addr,
+                           chosen[s][place].entry));
+            wrong = 1'b1;
+          end else if (place > 0 && u_l1.arrivals[i].cycle != last_cycle + 1) begin
+            fail($sformatf("slice %0d: ready line %0d of %0d reached the L1 %0d cycles after the one before", s,
+                           place + 1, chosen[s].size(), u_l1.arrivals[i].cycle - last_cycle));
+            wrong = 1'b1;
+          end
+          last_cycle = u_l1.arrivals[i].cycle;
+          place++;
+        end
+        if (!wrong && place != chosen[s].size()) begin
+          fail($sformatf("slice %0d: %0d of %0d ready lines reached the L1", s, place, chosen[s].size()));
+        end
+        for (int last = 1; last < chosen[s].size(); last++) void'(drain_windows(s, chosen[s], last, 1'b1));
+      end
+    end
+
+    for (int s = 0; s < SLICES; s++) begin
+      $display("  slice %0d: %0d of %0d rank count terms met", s, rank_terms_seen[s], ENTRIES * ((ENTRIES / 2 - 1) * 12 + 1));
+    end
+    flush("scattered lines");
+    u_reg.write(REG_THRESHOLD, THRESHOLD_RESET);
   endtask
 
   // ------------------------------------------------------------------
@@ -1050,6 +1362,8 @@ module stb_tb;
     wait_drained(8000, "random conflicts");
     all_banks(READY_ALWAYS);
     flush("random conflicts");
+
+    drain_order_rounds(60);
   endtask
 
   // ------------------------------------------------------------------
@@ -1064,6 +1378,7 @@ module stb_tb;
     int          ahead;
     int          older_bank;
     int          held_bank;
+    int          first_epoch;
     power_on();
     learn_arrays();
     set_idle_close(1'b0);
@@ -1183,6 +1498,35 @@ module stb_tb;
     all_banks(READY_ALWAYS);
     flush("random fences");
     check_idle_status("after random fences");
+
+    // An empty buffer has only the retire epoch in use, so three fences take the other
+    // three at three edges in a row, alone or with stores, and a fourth waits for the
+    // oldest to end.
+    phase("three fences back to back into free epochs");
+    for (int round = 0; round < 4; round++) begin
+      wait_cycles(20);
+      first_epoch = epoch;
+      if (round % 2 == 0) begin
+        repeat (4) u_driver.push_fence();
+      end else begin
+        u_driver.push_store(new_line(round % SLICES, random_bank()), random_data(), random_mask());
+        u_driver.push_store(new_line((round + 1) % SLICES, random_bank()), random_data(), random_mask());
+        u_driver.push_fence();
+        u_driver.push_fence();
+        u_driver.push_store(new_line((round + 2) % SLICES, random_bank()), random_data(), random_mask());
+        u_driver.push_fence();
+        u_driver.push_fence();
+      end
+      wait_drained(300, "back-to-back fences");
+      for (int k = first_epoch + 2; k <= first_epoch + 3; k++) begin
+        if (!epoch_open_cycle.exists(k) || !epoch_open_cycle.exists(k - 1)) begin
+          fail($sformatf("fence %0d of three back to back not accepted", k - first_epoch));
+        end else if (epoch_open_cycle[k] != epoch_open_cycle[k - 1] + 1) begin
+          fail($sformatf("fence %0d of three back to back accepted %0d cycles after the one before, with epochs free",
+                         k - first_epoch, epoch_open_cycle[k] - epoch_open_cycle[k - 1]));
+        end
+      end
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -1271,6 +1615,8 @@ module stb_tb;
     wait_drained(12000, "near full");
     all_banks(READY_ALWAYS);
     flush("near full");
+
+    drain_order_rounds(60);
   endtask
 
   // ------------------------------------------------------------------

@@ -875,7 +875,7 @@ decide it. A second draw (``--seed 2``) on commit ``6342e82`` left four survivor
      - ``stb_slice_entry_control.sv:121``, the reset of slice 1's idle tick counter
        left out
 
-They need better tests; none was committed in time. The slice's own mutants check
+Commit ``54bf7c9`` adds two phases: rounds of scattered open lines closed together and drained in age order, one line a cycle oldest first (end of the conflict, latency and full runs), and three fences back to back into free epochs (end of the fence run). On the testbench just before its last burst-stream change, the ``--seed 2`` draw then left only 103, which moves the phase of slice 1's idle tick after a core reset inside the interface's close window (16(T-1)+2 to 16T+1 cycles after the last store), so no stated rule catches it. The age-order phase reaches about 40% of the age matrix's count terms a run, so another draw can still find a survivor there. The three runs that carry it take about 13 s each. With them the slice's own check (default draw) keeps 15, 98 and 100, and 24 falls. Before them the slice's own mutants check
 (default draw) passes with four survivors, unchanged by these commits and not listed
 before:
 

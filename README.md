@@ -8,7 +8,7 @@ The picture shows the routed and repaired top (run 46) with the four slice abstr
 
 ## Status
 
-Both levels are routed at 833 ps and streamed to GDS. The RTL was frozen at commit `581cfcc` and changed once since, at commit `5816949`, which adds the register bridge's flag for a request that falls during a repeated access and sets `CLOSE_THRESHOLD`'s reset value to 16 (see the specification's RTL freeze section). The slice, with its port budgets rebudgeted once from flat timing, passes its whole sign-off. The top of record is run 46, built from commit `691afd3` and clocked as the specification's Clocking section gives: the tree builder builds the top's own register tree, a trunk up the spine with one tap a slice pair and equal branches reaches the four slice clock pins within 3.3 ps, and the balance on the routed top adds a delay stage while hold out of the slices is negative at FF (one stage in run 46). Run 46 routes with no router violation, its flow report reads +2.8 ps setup and +5.2 ps hold in both the functional and the shift constraints, and flat timing meets in every mode and corner. CI judges the repaired top's functional and shift slack, and checks every M7 shape of the routed top against the 2,222 reserved tracks. The slice's whole sign-off with `--record` gives SIGNOFF PASS (26 checks), and the top's whole run of run 46 with `--record` gives SIGNOFF PASS (28 checks, gatesim, electrical, ir, lvs and drc included; `lock` not applicable in that folder, LOCK PASS in the checkout). `make signoff` ran as one job on commit `a6081f0` (run 46) and passed every part, and both whole runs repeated the recorded figures. drc passed on its default draw of 284 of the top's 1,419 windows and on a second draw (`--seed 2`) of 284 more; windows that no draw held were not checked. The mutants check of the top catches 29 of the 30 mutants of its default draw. The survivor, slice 3's drain spine valid stuck at 1, changes no output by reasoning, which the check's proof did not decide; a second draw (`--seed 2`) left four more, and the slice's own mutants check passes with four survivors in the entry control and the age matrix (see the run record *Top sign-off runs*, section *Run 46, checked again*). `signoff/pending` is empty. The repair after routing still takes back rounds whose edits do not route, and its outcome varies between close layouts; the cause is not found.
+Both levels are routed at 833 ps and streamed to GDS. The RTL was frozen at commit `581cfcc` and changed once since, at commit `5816949`, which adds the register bridge's flag for a request that falls during a repeated access and sets `CLOSE_THRESHOLD`'s reset value to 16 (see the specification's RTL freeze section). The slice, with its port budgets rebudgeted once from flat timing, passes its whole sign-off. The top of record is run 46, built from commit `691afd3` and clocked as the specification's Clocking section gives: the tree builder builds the top's own register tree, a trunk up the spine with one tap a slice pair and equal branches reaches the four slice clock pins within 3.3 ps, and the balance on the routed top adds a delay stage while hold out of the slices is negative at FF (one stage in run 46). Run 46 routes with no router violation, its flow report reads +2.8 ps setup and +5.2 ps hold in both the functional and the shift constraints, and flat timing meets in every mode and corner. CI judges the repaired top's functional and shift slack, and checks every M7 shape of the routed top against the 2,222 reserved tracks. The slice's whole sign-off with `--record` gives SIGNOFF PASS (26 checks), and the top's whole run of run 46 with `--record` gives SIGNOFF PASS (28 checks, gatesim, electrical, ir, lvs and drc included; `lock` not applicable in that folder, LOCK PASS in the checkout). `make signoff` ran as one job on commit `a6081f0` (run 46) and passed every part, and both whole runs repeated the recorded figures. drc passed on its default draw of 284 of the top's 1,419 windows and on a second draw (`--seed 2`) of 284 more; windows that no draw held were not checked. The mutants check of the top catches 29 of the 30 mutants of its default draw. The survivor, slice 3's drain spine valid stuck at 1, changes no output by reasoning, which the check's proof did not decide; a second draw (`--seed 2`) left one more (slice 1's idle tick phase after a reset, inside the stated close window), and the slice's own mutants check passes with four survivors in the entry control and the age matrix (see the run record *Top sign-off runs*, section *Run 46, checked again*). `signoff/pending` is empty. The repair after routing still takes back rounds whose edits do not route, and its outcome varies between close layouts; the cause is not found.
 
 | area | state |
 |---|---|

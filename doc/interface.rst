@@ -204,9 +204,9 @@ accepted store is ever lost or reordered.
 
 The block sustains two stores per cycle when the stream is spread over the
 slices, which means that the two stores of each pair go to two different
-slices (``addr[7:6]``) or to one line, that each slice receives about a
-quarter of the lines, and that no slice receives a new line in more than
-nine cycles in a row.
+slices (``addr[7:6]``) or to one line, and that each slice receives about a
+quarter of the lines, either with the slices of each pair drawn at random or
+with no slice receiving a new line in more than nine cycles in a row.
 
 Fence sideband
 ==============
@@ -333,7 +333,7 @@ is in the ``clk`` domain and takes its reset value on ``rst_n``.
      - [5:0] free-entry threshold. The slices use the larger of this value
        and 4. Values of 16 and above keep two stores per cycle on a spread
        stream of partial lines. Longer runs of new partial lines to one
-       slice need a larger value. On the testbench's stream, 20 kept
+       slice can need a larger value. On the testbench's stream, 20 kept
        runs of 32 cycles at two stores per cycle.
    * - 0x0C
      - IDLE_TIMEOUT

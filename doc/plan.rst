@@ -449,9 +449,10 @@ slices want. The reset value of ``cfg_close_threshold`` is therefore
 R + L\ :sub:`T` + 3 = 16, and every value from 16 up keeps two stores per
 cycle on a spread stream of partial lines. The derivation covers runs of new
 lines to one slice of at most L\ :sub:`T` = 9 cycles, the bound that the
-interface sets on a spread stream. Longer runs keep more credits away and
-need a larger threshold. The idle timeout alone never keeps
-up with such a stream. The sustained workload of the testbench begins with
+interface sets on a stream sent to each slice in turn; longer such runs keep
+more credits away and can need a larger threshold. A stream whose pairs draw
+their slices at random holds two stores per cycle from 16 up. The idle
+timeout alone never keeps up with such a stream. The sustained workload of the testbench begins with
 such a stream and one of nine-cycle runs to each slice in turn, both at the
 reset configuration.
 

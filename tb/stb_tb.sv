@@ -568,7 +568,8 @@ module stb_tb;
     end
   endtask
 
-  // longest run of cycles in which a spread stream gives one slice a new line
+  // longest run of cycles of new lines to one slice that the interface allows on a stream
+  // sent to each slice in turn
   localparam int SPREAD_RUN = 9;
 
   // A pair in every cycle, each store to a new line. One slice takes a line in every pair

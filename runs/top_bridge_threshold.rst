@@ -29,6 +29,13 @@ ready-low cycles in 4,000 cycles): 8 gave 1.790 to 1.800 (401 to 419 low), 9 gav
 1.998 (3 to 9), and 12 to 16 gave 2.000 with none. At 12 the fewest credits that any
 slice held fell to R = 4, at 16 to 7 or 8. This stream cannot tell 12 to 15 from 16.
 
+The pairs of this stream draw their two slices at random, so one slice can get new
+lines in more than nine cycles in a row; the interface's definition of a spread stream
+names this case since commit ``d5758b8``. Measured again on 2026-12-26 with a bench
+build of that commit's testbench (seeds 1 to 4, 4,000 cycles after 300), it gave 2.000
+stores per cycle with no ready-low cycle at 16, 24, 32, 40, 48 and 63. Run lengths
+were not counted.
+
 Runs of new lines to one slice
 ==============================
 
@@ -37,7 +44,8 @@ partner store rotating over the other three slices and the burst then moving to 
 next slice, gives every slice a quarter of the lines and still loses the ready at the
 reset value once K is long. Its bank pattern is redrawn every three pairs: random
 banks, both stores of a pair to one bank, or one bank for three pairs. The workload
-runs it at K = 9, the bound of a spread stream in the *Sabalpalm-STB Interface*, and
+runs it at K = 9, the bound that the *Sabalpalm-STB Interface* sets on a stream sent
+to each slice in turn, and
 requires 2.000 with no ready-low cycle; ``+burst_length=K`` and ``+close_threshold=T``
 measure other cases without judging them. Measured with the testbench of commit
 ``59f8fe7`` (the sign-off's bench build), seeds 1 to 4, stores per cycle over 3,000
